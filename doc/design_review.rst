@@ -60,7 +60,7 @@ S3    medium    After a dropped frame the next frame is matched against a     Th
                 template two frames old
 S4    medium    The height is undefined where the gradient along the FOE       The height is invalid when the change along the line from the FOE  ``flat``, FOE inside the ROI in ``stalls``
                 line is zero, and at the FOE itself                            is below 256 grey levels, which includes the FOE itself
-S5    medium    At 32 x 64 the affine term gx y reaches 394 and wraps in a     Every Jacobian term is an 18-bit operand sized from the bound      ``small`` (32 x 64 frames), ``projective``
+S5    medium    At 32 x 64 the affine term gx y reaches 394 and wraps in a     Every Jacobian term is a 17-bit operand sized from the bound       ``small`` (32 x 64 frames), ``projective``
                 9-bit operand, and 1/D was missing from the bound              255 max(1, abs(x), abs(y)) / D and saturates with a status bit
 S6    medium    After a reset the ingest skipped to the next packet end and    After a reset the ingest discards only beats with tuser low, and   ``reset_core`` (reset inside a
                 so lost the configuration packet                               a configuration packet shorter than 12 beats drops its frame       configuration packet, first access after

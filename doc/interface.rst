@@ -123,6 +123,7 @@ Pixel packet shorter than W x H / 4 beats                    Packet consumed to 
 Pixel packet longer than W x H / 4 beats                     Packet consumed to its last beat, frame dropped
 A configuration packet where a pixel packet is expected      Previous frame dropped, new packet parsed
 A pixel packet where a configuration packet is expected      Packet consumed and discarded, no status
+A configuration packet after a malformed one                 Parsed as the start of a new frame
 ===========================================================  =====================================================
 
 2.5 Flow control
@@ -173,8 +174,8 @@ and when its ROI size differs from the previous frame's, or its ROI origin
 differs from the previous frame's by more than 63 pixels in x or y. For
 such a frame the homography fields carry the prediction as received,
 ``solve_cycles`` is 0, and no height packet follows. The status bits 2 to 4
-cover the eight solves and the final pass of the frame; bit 1 covers the
-time since the last leading packet was sent.
+cover the eight solving passes of the frame, and bit 1 covers the time
+since the last leading packet was sent.
 
 3.2 Height packet
 -----------------

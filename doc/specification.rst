@@ -97,7 +97,7 @@ definitions bit for bit.
 3.1 Coordinates and scale
 -------------------------
 
-For a W x H ROI, S = 2^k is the smallest power of two that is at least
+For a W x H ROI, W/2 and H/2 are taken as W >> 1 and H >> 1, and S = 2^k is the smallest power of two that is at least
 W/2, so k is 4 for W = 32, 5 for W up to 64, 6 for W up to 128 and 7
 above. A template pixel (u, v) has the normalized coordinates, in Q.7,
 
@@ -120,7 +120,7 @@ With the homography elements h in Q3.20 (24 bits):
 Nxq and Nyq fit 24 signed bits. The pixel is outside the denominator range
 unless 32,768 <= Dq < 131,072 (0.5 <= D < 2). Inside it:
 
-   R  = floor(2^32 / Dq)                       UQ2.16, 17 bits
+   R  = floor(2^32 / Dq)                       UQ2.16, 18 bits
    Xp = Nxq R,  Yp = Nyq R                     Q.32
    Uq = (Xp >>> (28 - k)) + ((W/2 + dox) << 4) Q.4 current ROI column
    Vq = (Yp >>> (28 - k)) + ((H/2 + doy) << 4) Q.4 current ROI row
@@ -152,8 +152,8 @@ from the template. With a = 16 - fx and c = 16 - fy:
 3.4 Jacobian and robust weight
 ------------------------------
 
-The Jacobian terms are 18-bit signed Q14.3 operands. ``sat`` clamps to
--131,072 to 131,071 and, for a valid pixel, sets ``jacobian_sat``.
+The Jacobian terms are 17-bit signed Q13.3 operands. ``sat`` clamps to
+-65,536 to 65,535 and, for a valid pixel, sets ``jacobian_sat``.
 
    J0 = sat((gx xr) >>> 13)   J1 = sat((gx yr) >>> 13)   J2 = sat((gx rr) >>> 13)
    J3 = sat((gy xr) >>> 13)   J4 = sat((gy yr) >>> 13)   J5 = sat((gy rr) >>> 13)
@@ -161,10 +161,13 @@ The Jacobian terms are 18-bit signed Q14.3 operands. ``sat`` clamps to
    J6 = sat((-(q xr)) >>> 17) J7 = sat((-(q yr)) >>> 17)
 
 The operand width follows from the bound |gx|, |gy| <= 255 grey levels per
-pixel, |x| <= 1, |y| <= 2, |x'|, |y'| <= 5 over valid pixels and
-1/D <= 2: the affine terms stay within 255 max(1, |x|, |y|) / D <= 1,020
-and the projective ones within 255 (|x'| + |y'|) max(|x|, |y|) / D
-<= 10,200, against the format's 16,384.
+pixel, |x| <= 1, |y| <= 2 and 1/D <= 2. The affine terms stay within
+255 max(1, |x|, |y|) / D <= 1,020 grey levels, far inside the format's
+8,192. The projective terms reach 255 (|x'| + |y'|) max(|x|, |y|) / D,
+which stays inside the format while |x'| + |y'| <= 8. Valid pixels of a
+32 x 64 ROI with an origin offset near 63 pixels reach |x'| + |y'| = 10.9,
+so the largest accepted warps saturate, and ``jacobian_sat`` reports it.
+The residual operand wr is r itself (Q8.8), which fits the same 17 bits.
 
 The weight w is 2^-s with s from the residual and the threshold t
 (``threshold``, UQ8.8, compared with r in the same units):
@@ -219,6 +222,109 @@ where trunc rounds toward zero and the result saturates to -32,767 to
 abs(ge) < 65,536 (a change of less than 256 grey levels along the full
 line from the FOE to the pixel, which includes the FOE itself and plain
 or FOE-aligned texture).
+
+3.8 Solver
+----------
+
+The solver turns the 44 sums of section 3.5 into the update of section
+3.6. It stores each sum in a short floating form, scales every variable by
+a power of two so that the diagonal of A lies in [1, 4), scales the
+right-hand side by one further power of two, eliminates the symmetric
+system in its upper triangle with b carried as a ninth column, and
+substitutes back. The upper triangle of A is taken as the symmetric
+matrix, because the rounding of wJ leaves A very slightly asymmetric.
+
+Two helper functions are used. For an integer v, nb(v) is v when v >= 0
+and -v - 1 when v < 0, and lead(v) is the bit index of the most
+significant 1 of a non-negative v, or -1 when v = 0. ``sat32`` clamps to
+-2^31 to 2^31 - 1, and ``sat24`` clamps to -2^23 to 2^23 - 1. A product
+with 2^n for a negative n is the shift ``>>> -n``. The working word is
+32-bit two's complement with 22 fraction bits (Q9.22), so 2^22 stands
+for 1.
+
+Each sum s of term t (section 2.3) is captured as an exponent and a
+27-bit mantissa:
+
+   x_t = max(0, lead(nb(s)) - 25)            0 to 23
+   c_t = s >>> x_t                           27 bits signed
+
+Below, (c, x) of term A_ij is written (cA_ij, xA_ij) and that of b_i is
+written (cb_i, xb_i). The scaling uses the leading bit of each diagonal
+sum and of each right-hand side sum, taken from the full 50-bit value:
+
+   e_i  = max(lead(nb(A_ii)), 0) >> 1                         0 to 24
+   g    = max over i of (lead(nb(b_i)) - e_i)                 -25 to 48
+   a_ij = sat32(cA_ij 2^(xA_ij + 22 - e_i - e_j))             i < j <= 7
+   w_i  = sat32(cA_ii 2^(xA_ii + 22 - 2 e_i))
+   a_ii = w_i + (w_i >>> 7)
+   a_i8 = sat32(cb_i 2^(xb_i + 19 - e_i - g))
+
+A non-zero diagonal scales into [2^22, 2^24), and a zero diagonal stays
+0. The term w_i >>> 7 is the diagonal load. It raises every pivot of a
+positive semidefinite system to at least 2^-7 of its scaled diagonal and
+damps the step along directions that the image hardly constrains. The
+right-hand side is scaled so that its largest element is at most 2^20
+(one quarter), which leaves room for the growth of the solution.
+
+The elimination runs for p = 0 to 7 in order. Within one step p only rows
+below p change, and each update reads row p, so the updates of a step may
+be made in any order::
+
+   d_p = a_pp when a_pp >= 2^14, else 2^14
+   r_p = floor(2^44 / d_p)                                    2^13 to 2^30
+   for i = p+1 to 7:
+      t_i  = sat32((a_pi r_p) >>> 22)
+      a_ij = sat32(a_ij - ((t_i a_pj) >>> 22))                for j = i to 8
+
+A pivot a_pp below 2^14 (2^-8) is raised to that floor and sets
+``solve_floor``. With the load, this happens only when a parameter is not
+observed at all (a zero diagonal, as for a flat image or a pass without
+valid pixels) or when rounding has made the system indefinite. Back
+substitution then runs for i = 7 down to 0:
+
+   q_i = sum over j = i+1 to 7 of ((a_ij x_j) >>> 22)         44 bits signed, exact
+   x_i = sat32((sat32(a_i8 - q_i) r_i) >>> 22)
+
+The update of each homography element (order h11 h12 h13 h21 h22 h23 h31
+h32) undoes the scaling, with k from section 3.1:
+
+   n_i     = g - e_i - 4 - k                                  -60 to 40
+   delta_i = sat24((-x_i) 2^(n_i))
+   h_i     = sat24(h_i + delta_i)
+
+``update_sat`` is set when either ``sat24`` of an element clamps. Because
+a_ij = A_ij 2^(22 - e_i - e_j) and a_i8 = b_i 2^(19 - e_i - g), the
+solution is x_i = 2^(e_i + 19 - g) (A^-1 b)_i, and -x_i 2^(n_i) equals the
+target -2^(15 - k) (A^-1 b)_i of section 3.6 apart from the diagonal load
+and the rounding. For A = 0 and b = 0 every pivot is raised to the floor,
+x = 0, h is unchanged and ``solve_floor`` is set.
+
+The words of the solver have the widths below.
+
+===================  =====  ===========  ==========================================
+Word                 Bits   Format       Range
+===================  =====  ===========  ==========================================
+s (sum)              50     integer      signed
+c_t                  27     integer      signed
+x_t                  5      unsigned     0 to 23
+e_i                  5      unsigned     0 to 24
+g                    7      integer      -25 to 48
+a_ij, t_i, x_i       32     Q9.22        sat32
+d_p                  32     Q9.22        2^14 to 2^31 - 1
+r_p                  31     UQ9.22       2^13 to 2^30
+product              64     Q18.44       exact
+q_i                  44     Q21.22       exact
+n_i                  8      integer      -60 to 40
+delta_i, h_i         24     Q3.20        sat24
+===================  =====  ===========  ==========================================
+
+The solver starts in the cycle after the 44th sum and runs the same
+schedule for every solve, whatever the data. If the first sum is
+presented in cycle c, the eight elements are written in order in cycles
+c + 1,392 to c + 1,399, and ``solve_done`` pulses in cycle c + 1,400 with
+the whole new homography at the output. The status bits
+``update_sat`` and ``solve_floor`` stay set until the next frame's
+prediction is loaded.
 
 4 Memories
 ==========
@@ -297,3 +403,94 @@ Input crossing and last word write              12
 Leading packet and first 4 heights              100
 Total, against the 560,000 limit                541,328
 ==============================================  ==========
+
+7 Floorplan
+===========
+
+The outline is 2:1 with its long side west to east, in the direction of
+the data flow. The core is sized so that standard cells, taps and macros
+fill 52% of it after the first synthesis; runs/ records the resulting
+outline. The eight macros stand in one row along the north edge,
+unrotated (R0, and MY for the mirrored one), because their M4 power
+stripes and pins lose pin access and grid straps when turned. They form
+four facing pairs, the A and B bank of one parity with their pin edges
+across a channel of at least 14 um, since narrower rows get no taps. The
+pairs abut back to back. Read-data pins are at the south end of each
+macro, next to the logic, and address, clock and enables at the north
+end. The four ``rpu_bank_select`` instances are placed in the channels
+beside the read-data pins, with room for the hold buffers of the SRAM
+inputs.
+
+Below the macro row, from west to east, lie the input FIFO and ingest at
+the west pins, the warp generator, the sampler and the Jacobian stage.
+The accumulator lanes form a linear array along the south strip toward
+the east, fed by one registered operand bus from the Jacobian stage and
+drained at its east end into the solver, so the weighted Jacobian bundle
+flows in one direction. The parallax unit and the output sit at the east
+edge, mid-height. The pins are placed by edge as the table below gives.
+
+=========================================================  =====
+Pins                                                       Edge
+=========================================================  =====
+``s_axis_*``                                               west
+``m_axis_*``                                               east
+``clk_core``, ``clk_pix``, ``rst_*``, ``scan_*``           south
+=========================================================  =====
+
+Each clock pin sits near the centre of its domain's registers.
+
+The power grid uses M1 and M2 followpin rails, M5 straps, and M8 and M9
+straps as the block's supply pins, with via stacks from M5 to M8 placed
+off the reserved M6 and M7 tracks. The macros connect from their M4
+stripes to M5. Signals and clocks route on M1 to M7.
+
+The manufacturability rules are derived by a script from the kit's LEF,
+Liberty and track definitions at build time: clock nets from the root to
+the inputs of the last buffer level on M5 to M7 outside pin access, one
+site of placement padding on each side of flops, clock gates and cells
+with four or more inputs in every legalization, and routing blockages on
+every fifth M6 and M7 track counted from the die origin. Padding counts as
+kept when the neighbouring site holds nothing or filler. The rule report
+checks all three on the final database.
+
+8 Budgets
+=========
+
+The slow-corner budget on clk_core is 943 ps less 28 ps of uncertainty,
+with a 5% derate on cells and nets and 10% on the SRAMs, whose timing view
+is typical only. The critical structure is the SRAM read: 218 ps clock to
+output (240 ps derated), then the role select and the 16:1 pixel select
+(five multiplexer levels) into the register in the channel.
+
+Port paths count from the mean clock arrival at the registers. The west
+inputs have 1,500 ps less uncertainty after their 1,000 ps input delay on
+clk_pix. The east outputs have 473 ps less uncertainty after their 470 ps
+output delay on clk_core, and ``m_axis_tready`` uses the same 473 ps to
+reach the output load enable. The crossings and the asynchronous reset
+inputs are bounded by one clk_core period (943 ps).
+
+SLVT cells are held to 28% of instances and LVT is unrestricted. The
+clk_core skew is held to 80 ps. The static IR drop is held to 2% per rail
+at the power of the workload run, with each SRAM counted at 3 mW.
+
+9 Verification
+==============
+
+The reference model (``model/``) implements sections 3 and the interface
+specification bit for bit and writes the bench's vectors into
+``tests/cases/``. The self-checking testbench (``tb/``) drives those
+vectors through the RTL and compares every output beat. Its workload run
+processes three full-size frames, prints ``FIGURE frame_latency_cycles``
+and ``FIGURE pixel_interval_cycles``, and gives the activity for power.
+The other runs cover backpressure, each reset alone, malformed packets,
+the smallest ROI and a partial-word width, size and origin changes, edge
+crossings, strong projective warps, a flat image and dropped frames
+(design_review.rst names the run for each review finding).
+
+The sign-off command checks the bench on RTL and netlists, coverage,
+mutants, equivalence, crossings, timing in both modes at the slow and fast
+corners, electrical rules, placement, routing, the power grid, IR drop,
+DRC and LVS. The project's own scripts cover the scan shift through every
+chain, the four-state reset simulation, the manufacturability rule report,
+and the targets that sign-off does not measure (utilization, clock skew,
+SLVT share, cell count and the latency identity).
