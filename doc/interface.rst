@@ -38,10 +38,14 @@ Port                      Dir   Width  Clock     Edge   Function
 ``scan_out``              out   8      --        south  Scan chain outputs
 ========================  ====  =====  ========  =====  ==============================================
 
-Every input port except ``m_axis_tready`` goes straight to a register, and
-every output port comes straight from a register. ``m_axis_tready`` drives
-the load enable of the output registers through one gate, because an
-AXI4-Stream beat must advance in the cycle of its handshake. In functional
+The input beat is written into the FIFO storage at the clk_pix edge that
+accepts it, so ``s_axis_tdata``, ``s_axis_tlast`` and ``s_axis_tuser`` go
+straight to the storage registers and ``s_axis_tvalid`` reaches the write
+enable and the write pointer through one gate. Every other input port goes
+straight to a register, and every output port comes straight from a
+register. ``m_axis_tready`` drives the load enable of the output registers
+through one gate, because an AXI4-Stream beat must advance in the cycle of
+its handshake. In functional
 operation ``scan_en`` and ``scan_mode`` are held low.
 
 2 Input stream
