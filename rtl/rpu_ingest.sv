@@ -383,10 +383,15 @@ module rpu_ingest
 
   // Even columns go to one word and odd columns to the other, two pixels
   // of each beat per word
+  // One slot per column block, written by a decoded enable. An indexed
+  // part-select here was read by one synthesis front end as a write of the
+  // whole word.
   always_ff @(posedge clk) begin
-    if (pixel_beat) begin
-      wr_data_even[16*column[2:0] +: 16] <= {fifo_data[23:16], fifo_data[7:0]};
-      wr_data_odd[16*column[2:0] +: 16]  <= {fifo_data[31:24], fifo_data[15:8]};
+    for (int slot = 0; slot < 8; slot++) begin
+      if (pixel_beat && column[2:0] == 3'(slot)) begin
+        wr_data_even[16*slot +: 16] <= {fifo_data[23:16], fifo_data[7:0]};
+        wr_data_odd[16*slot +: 16]  <= {fifo_data[31:24], fifo_data[15:8]};
+      end
     end
   end
 
