@@ -140,6 +140,8 @@ def case_malformed():
     beats += config_beats(frames[2].config) + pixel_beats(frames[2].pixels, 257)
     beats += config_beats(frames[2].config) + config_beats(frames[3].config) + pixel_beats(frames[3].pixels)
     beats += pixel_beats(frames[4].pixels, 20)
+    beats += config_beats(frames[4].config, 1) + pixel_beats(frames[4].pixels)
+    beats += pixel_beats(frames[4].pixels, 1)
     beats += frame_beats(frames[4]) + frame_beats(frames[5])
     return [beats], []
 
@@ -157,17 +159,25 @@ def case_small():
 
 
 def case_origin():
-    rois = [(96, 150, 128, 32), (110, 140, 128, 32), (47, 160, 128, 32), (111, 150, 128, 32),
-            (100, 163, 128, 32)]
+    rois = [(96, 150, 64, 16), (110, 140, 64, 16), (47, 160, 64, 16), (111, 150, 64, 16),
+            (100, 163, 64, 16)]
     frames = road_frames(5, None, rois=rois)
     return [sum((frame_beats(frame) for frame in frames), [])], []
 
 
 def case_edges():
-    motions = [np.eye(3), scaling(1.05), translation(3, 3, 128), translation(-3, -3, 128),
-               translation(3, -3, 128), translation(-3, 3, 128)]
-    frames = planar_frames(PlanarScene(seed=21), motions, (60, 60, 128, 32))
-    return [sum((frame_beats(frame) for frame in frames), [])], []
+    motions = [np.eye(3), scaling(1.05), translation(3, 3, 64), translation(-3, -3, 64),
+               translation(3, -3, 64), translation(-3, 3, 64)]
+    frames = planar_frames(PlanarScene(seed=21), motions, (60, 60, 64, 16))
+    beats = sum((frame_beats(frame) for frame in frames), [])
+    # A shear beyond the Q3.20 range of h12 on a flat strip: the centre rows stay inside the ROI,
+    # and the solver drives h12 from the prediction into its saturation.
+    shear = np.array([[1.0, 8.1, 0.0], [0.0, 1.0, 0.0], [0.0, 0.0, 1.0]])
+    start = np.array([[1.0, 7.9, 0.0], [0.0, 1.0, 0.0], [0.0, 0.0, 1.0]])
+    strip = (20, 20, 256, 8)
+    sheared = planar_sequence(PlanarScene(seed=23), [np.eye(3), shear], [np.eye(3), start], [strip] * 2)
+    beats += sum((frame_beats(frame) for frame in sheared), [])
+    return [beats], []
 
 
 def case_projective():
