@@ -1,0 +1,88 @@
+# ---------------------------------------------------------------
+# rpu.toml  Sign-off configuration of rpu
+# ---------------------------------------------------------------
+
+include = "signoff/rpu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/rpu/1_synth/rpu.v"
+def   = "build/rpu/6_final/rpu.def"
+gds   = "build/rpu/6_final/rpu.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+# One SDC serves both modes and branches on SIGNOFF_MODE.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rpu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rpu.sdc"]
+
+# ---------------------------------------------------------------
+# Ports without a budget
+# ---------------------------------------------------------------
+# Clocks and resets come from the chip's trees and scan controls from
+# the tester; each is driven like the data ports.
+
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "scan_*"
+modes  = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128_model.sv"]
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_fifo.mem*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_fifo.write_gray*", "u_input_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_pix_n"]
+to     = ["u_egress.m_axis_tvalid", "u_input_fifo.s_axis_tready"]
+modes  = ["func"]
+reason = "the handshake flops are cleared by the raw ports at once, so that no transfer completes in reset; their data input holds the cleared value until the synchronized reset is released, so the asynchronous release cannot change them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pix_n"]
+modes  = ["func"]
+reason = "domain resets, asserted asynchronously and released through a synchronizer of each clock that they reset"
