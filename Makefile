@@ -1,0 +1,194 @@
+# ---------------------------------------------------------------
+# Makefile  Build, checks and hand-off views of rpu
+# ---------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := synth
+
+export DESIGN  := rpu
+export BUILD   := build/$(DESIGN)
+export THREADS ?= 8
+
+# ---------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------
+export FLOW_HOME    ?= /opt/orfs/flow
+export PLATFORM     := asap7
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+LIB_DIR             := $(PLATFORM_DIR)/lib/NLDM
+
+# corner_libs CORNER: standard-cell Liberty of one corner in LVT, RVT and SLVT
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+export LIB_SLOW  := $(strip $(call corner_libs,SS))
+export LIB_TYP   := $(strip $(call corner_libs,TT))
+export LIB_FAST  := $(strip $(call corner_libs,FF))
+export MACRO_LIB := $(LIB_DIR)/fakeram_256x128.lib
+export TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# ---------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------
+# design.json holds the one list of sources, in dependency order.
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC       := constraints/rpu.sdc
+
+# One SDC serves both modes and reads the mode from RPU_MODE.
+export SDC_SHIFT := $(SDC)
+
+export SYNTH_NETLIST := $(BUILD)/1_synth/$(DESIGN).v
+export NETLIST_SYNTH := $(SYNTH_NETLIST)
+SIGNOFF_CONFIG       := signoff/$(DESIGN).toml
+
+# ---------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------
+# $(call stamp,NAME,FILES) names $(BUILD)/stamps/NAME.sha256, which
+# holds the SHA-256 of FILES and is rewritten only when that changes,
+# so a stage that depends on it reruns on a change of content and not
+# of a date.
+STAMPS := $(BUILD)/stamps
+
+define stamp_rule
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "stamp: $(1) changed"; fi
+stamp_defined_$(1) := 1
+endef
+
+stamp = $(if $(stamp_defined_$(1)),,$(eval $(call stamp_rule,$(1),$(2))))$(STAMPS)/$(1).sha256
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------
+# Lint and model
+# ---------------------------------------------------------------
+.PHONY: lint model bench
+
+$(LINT_STUBS): scripts/liberty_stubs.py
+	@mkdir -p $(@D)
+	python3 scripts/liberty_stubs.py $@ ICGx1_ASAP7_75t_R,fakeram_256x128 \
+	    $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIB)
+
+lint: $(LINT_STUBS)
+	$(LINT_RUN) $(RTL_FILES)
+	verilator --lint-only --top-module $(DESIGN) $(LINT_STUBS) $(RTL_FILES)
+
+model:
+	python3 model/generate_cases.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+.PHONY: synth
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(call stamp,synth,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk)
+	rm -rf $(SYNTH_DIR).tmp
+	mkdir -p $(SYNTH_DIR).tmp
+	SYNTH_DIR=$(SYNTH_DIR).tmp $(SYNTH_RUN) > $(SYNTH_DIR).tmp/synth.log 2>&1 \
+	    || { tail -n 40 $(SYNTH_DIR).tmp/synth.log; exit 1; }
+	python3 scripts/cell_report.py $(SYNTH_DIR).tmp/$(DESIGN).v > $(SYNTH_DIR).tmp/vt.rpt
+	cp $(SDC) $(SYNTH_DIR).tmp/$(DESIGN).sdc
+	rm -rf $(SYNTH_DIR)
+	mv $(SYNTH_DIR).tmp $(SYNTH_DIR)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/vt.rpt
+
+# ---------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------
+# flow/flow.mk defines floorplan, place, cts, route, final, ci-place
+# and check-floorplan on the stage folders $(BUILD)/2_floorplan to
+# $(BUILD)/6_final.
+-include flow/flow.mk
+
+# Scan shift, four-state reset and target checks beside sign-off
+-include tools/verify.mk
+-include scripts/checks.mk
+
+# ---------------------------------------------------------------
+# Equivalence and early sign-off
+# ---------------------------------------------------------------
+.PHONY: eqcheck early
+
+EQCHECK_NETLIST ?= $(BUILD)/3_place/$(DESIGN).v
+EARLY_DATABASE  ?= $(BUILD)/3_place/$(DESIGN).def
+
+eqcheck: $(SYNTH_NETLIST)
+	test -f $(EQCHECK_NETLIST)
+	$(EQUIV_RUN) $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/eqcheck
+
+early:
+	test -f $(EARLY_DATABASE)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) --out build/signoff_early
+
+# ---------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------
+# Each step runs in order and the first failure ends the run.
+CI_STEPS := lint bench synth slvt ci-place eqcheck early check-floorplan
+
+.PHONY: ci slvt
+
+slvt: $(SYNTH_NETLIST)
+	python3 scripts/cell_report.py --max-slvt-pct 28 $(SYNTH_NETLIST)
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "$$passed passed, 1 failed"; \
+	        echo "ci: step $$step failed"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	echo "$$passed passed, 0 failed"
+
+# ---------------------------------------------------------------
+# Sign-off and hand-off
+# ---------------------------------------------------------------
+.PHONY: signoff views clean versions
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory rule-report
+	$(MAKE) --no-print-directory check-scripts
+
+HANDOFF := build/handoff
+
+views: final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final/$(DESIGN).gds      $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/6_final/$(DESIGN).lef      $(HANDOFF)/$(DESIGN).lef
+	cp $(BUILD)/6_final/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_slow.lib
+	cp $(BUILD)/6_final/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_fast.lib
+	cp $(BUILD)/6_final/$(DESIGN).v        $(HANDOFF)/$(DESIGN).v
+	cp $(BUILD)/6_final/$(DESIGN).spef     $(HANDOFF)/$(DESIGN).spef
+	cp $(SDC)                              $(HANDOFF)/$(DESIGN).sdc
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD) $(HANDOFF) build/signoff build/signoff_bench build/signoff_early
