@@ -26,8 +26,9 @@ sdc  = ["constraints/rpu.sdc"]
 # ---------------------------------------------------------------
 # Ports without a budget
 # ---------------------------------------------------------------
-# Clocks and resets come from the chip's trees and scan controls from
-# the tester; each is driven like the data ports.
+# Clocks and resets come from the chip's trees and are driven like the
+# data ports.  The scan pins are idle in functional operation and get
+# a nominal budget there.
 
 [[timing.port]]
 name   = "clk_*"
@@ -38,9 +39,12 @@ name   = "rst_*"
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
-name   = "scan_*"
-modes  = ["func"]
-driver = "BUFx2_ASAP7_75t_L"
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
 
 # ---------------------------------------------------------------
 # Macros
