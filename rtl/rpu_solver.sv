@@ -110,7 +110,9 @@ module rpu_solver
   // Each word has its own clock gate in place of a load enable. The
   // read is registered, so read_word holds the word addressed in the
   // previous cycle.
-  logic [31:0]      store [WORDS];
+  // The store is padded to the 64 codes of its address with zero words,
+  // so no read yields an unknown value.
+  logic [31:0]      store [64];
   logic [5:0]       read_address;
   logic [31:0]      read_word;
   logic             write_enable;
@@ -133,6 +135,10 @@ module rpu_solver
     end
 
     assign store[w] = held;
+  end
+
+  for (genvar w = WORDS; w < 64; w++) begin : padding
+    assign store[w] = '0;
   end
 
   always_ff @(posedge gated_clk) begin
