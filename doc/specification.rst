@@ -404,6 +404,25 @@ Leading packet and first 4 heights              100
 Total, against the 560,000 limit                541,328
 ==============================================  ==========
 
+The RTL realizes this schedule with the constants below, for N = W x H
+pixels and I = ceil(44 / LANES). A pass takes I (N - 1) + A cycles from its
+start to the last accumulation, the drain and solve take S cycles, and the
+final pass delivers its first height E cycles after its start.
+
+====================================  =======================================
+Quantity                              Value at 11 lanes
+====================================  =======================================
+A, pass fill and drain                45 (44 at 15 lanes)
+S, sum transfer and solve             1,401
+E, final pass to first height         54
+``solve_cycles``                      8 (I (N - 1) + A + S + 2) + 7 = 32 N + 11,559
+Core latency                          ``solve_cycles`` + E + 3 I = 32 N + 11,625
+Core latency, 256 x 64                535,913
+====================================  =======================================
+
+The bench holds ``solve_cycles`` to this formula for every frame with a
+template.
+
 7 Floorplan
 ===========
 

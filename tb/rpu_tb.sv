@@ -17,6 +17,8 @@ module rpu_tb;
   localparam logic [65:0] SOLVE_MASK     = ~(66'hF_FFFF << 44);
   localparam real         PIX_PERIOD     = 2.5;
   localparam int          LATENCY_LIMIT  = 560000;
+  localparam int          PIXEL_SOLVE    = 8 * 4;
+  localparam int          FIXED_SOLVE    = 11559;
   localparam int          FULL_ROI_BEATS = 4096;
   localparam int          CROSSING_LOW   = 2;
   localparam int          CROSSING_HIGH  = 3;
@@ -75,6 +77,7 @@ module rpu_tb;
   real         core_period    = 0.943;
   bit          input_gaps     = 1'b0;
   bit          ready_held     = 1'b1;
+  bit          frame_figures  = 1'b0;
   longint      idle_limit     = 200000;
   int          error_stop     = ERROR_LIMIT;
   logic [63:0] random_state   = 64'h9E37_79B9_7F4A_7C15;
@@ -416,6 +419,13 @@ module rpu_tb;
       template_frames++;
       if (solve_count == 0)
         fail($sformatf("%s: solve_cycles is 0 in a leading packet with a template", expected_position(c)));
+
+      // The schedule has no data-dependent step, so the count is eight
+      // passes at 4 cycles a pixel and a fixed part, for every frame.
+      // The fixed part is that of the 11-lane schedule as built.
+      if (solve_count != PIXEL_SOLVE * 4 * frame_heights + FIXED_SOLVE)
+        fail($sformatf("%s: solve_cycles %0d, not %0d for %0d pixels", expected_position(c), solve_count,
+                       PIXEL_SOLVE * 4 * frame_heights + FIXED_SOLVE, 4 * frame_heights));
       if (ready_held) begin
         if (!solve_by_size.exists(frame_heights))
           solve_by_size[frame_heights] = solve_count;
@@ -440,6 +450,10 @@ module rpu_tb;
         crossing = latency - frame_solve - (core_cycle - beat0_cycle);
         $display("%0.3f ns frame %0d: port latency %0d clk_core cycles, leading to first height %0d, crossing %0d",
                  $realtime, frame_number, latency, core_cycle - beat0_cycle, crossing);
+        if (frame_figures) begin
+          $display("FIGURE frame_latency_port_cycles %0d", latency);
+          $display("FIGURE frame_latency_core_cycles %0d", longint'(frame_solve) + core_cycle - beat0_cycle);
+        end
         if (crossing < CROSSING_LOW || crossing > CROSSING_HIGH)
           fail($sformatf("frame %0d: port latency %0d less solve_cycles %0d and %0d cycles from the leading packet leaves %0d crossing cycles, not %0d to %0d",
                          frame_number, latency, frame_solve, core_cycle - beat0_cycle, crossing, CROSSING_LOW, CROSSING_HIGH));
@@ -781,6 +795,8 @@ module rpu_tb;
 
   // After a reset the rest of an interrupted pixel packet is still sent
   // ahead of the next segment, and the ingest must discard those beats.
+  // Two pixel beats without tlast follow the rest. Its tlast must not end
+  // the discard, because parsing resumes only at a beat with tuser high.
   task automatic follow_on(ref input_beat_t next_stimulus[$]);
     input_beat_t rest [$];
     for (int i = drive_index; i < stimulus.size() && !stimulus[i][33]; i++) begin
@@ -788,8 +804,11 @@ module rpu_tb;
       if (stimulus[i][32])
         break;
     end
-    if (rest.size() > 0)
-      $display("%0d beats of the interrupted pixel packet follow the reset", rest.size());
+    if (rest.size() > 0) begin
+      $display("%0d beats of the interrupted pixel packet and 2 stray pixel beats follow the reset", rest.size());
+      rest.push_back({2'b00, 32'h5A3C_C3A5});
+      rest.push_back({2'b00, 32'hA5C3_3C5A});
+    end
     stimulus = {rest, next_stimulus};
   endtask
 
@@ -1152,6 +1171,7 @@ module rpu_tb;
 
     case (test_name)
       "workload": begin
+        frame_figures = 1'b1;
         run_case("workload");
         report_figures();
       end
