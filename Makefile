@@ -90,7 +90,7 @@ model:
 	python3 model/generate_cases.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # ---------------------------------------------------------------
 # Synthesis

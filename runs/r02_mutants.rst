@@ -48,7 +48,7 @@ No.   Mutant                                          Reason it is not seen
 5     Output packing register bit inverted            The flip cancels when two packed heights are an even number of
                                                       cycles apart, and the credit rule keeps them 4 cycles apart at
                                                       11 lanes (768 of 768 cases in a backpressure probe)
-15     Solver shifter's lead bit stuck at 0            Matters only for shifts of 26 or more, and the operand widths
+15    Solver shifter's lead bit stuck at 0            Matters only for shifts of 26 or more, and the operand widths
                                                       limit the shift to 22
 21    Solver scale register loses its reset           Overwritten during the reset or reloaded before its first use
 96    Warp reciprocal valid loses its reset           A few stray reads after the reset, which nothing keeps before
