@@ -116,7 +116,7 @@ $(SYNTH_NETLIST): $(call stamp,synth,design.json $(RTL_FILES) $(SDC) tools/synth
 # ---------------------------------------------------------------
 # flow/flow.mk defines floorplan, place, cts, route, final, ci-place
 # and check-floorplan on the stage folders $(BUILD)/2_floorplan to
-# $(BUILD)/6_final.
+# $(BUILD)/6_final, with the ECO stage $(BUILD)/7_eco last.
 -include flow/flow.mk
 
 # Scan shift, four-state reset and target checks beside sign-off
@@ -126,14 +126,14 @@ $(SYNTH_NETLIST): $(call stamp,synth,design.json $(RTL_FILES) $(SDC) tools/synth
 # ---------------------------------------------------------------
 # Equivalence and early sign-off
 # ---------------------------------------------------------------
-.PHONY: eqcheck early
+.PHONY: equiv early
 
-EQCHECK_NETLIST ?= $(BUILD)/3_place/$(DESIGN).v
+EQUIV_NETLIST ?= $(BUILD)/3_place/$(DESIGN).v
 EARLY_DATABASE  ?= $(BUILD)/3_place/$(DESIGN).def
 
-eqcheck: $(SYNTH_NETLIST)
-	test -f $(EQCHECK_NETLIST)
-	$(EQUIV_RUN) $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/eqcheck
+equiv: $(SYNTH_NETLIST)
+	test -f $(EQUIV_NETLIST)
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv
 
 early:
 	test -f $(EARLY_DATABASE)
@@ -143,7 +143,7 @@ early:
 # Continuous integration
 # ---------------------------------------------------------------
 # Each step runs in order and the first failure ends the run.
-CI_STEPS := lint bench synth slvt ci-place eqcheck early check-floorplan
+CI_STEPS := lint bench synth slvt ci-place equiv early check-floorplan
 
 .PHONY: ci slvt
 
@@ -169,22 +169,22 @@ ci:
 # ---------------------------------------------------------------
 .PHONY: signoff views clean versions
 
-signoff: final
+signoff: eco
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory rule-report
 	$(MAKE) --no-print-directory check-scripts
 
 HANDOFF := build/handoff
 
-views: final
+views: eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/6_final/$(DESIGN).gds      $(HANDOFF)/$(DESIGN).gds
-	cp $(BUILD)/6_final/$(DESIGN).lef      $(HANDOFF)/$(DESIGN).lef
-	cp $(BUILD)/6_final/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_slow.lib
-	cp $(BUILD)/6_final/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_fast.lib
-	cp $(BUILD)/6_final/$(DESIGN).v        $(HANDOFF)/$(DESIGN).v
-	cp $(BUILD)/6_final/$(DESIGN).spef     $(HANDOFF)/$(DESIGN).spef
+	cp $(BUILD)/7_eco/$(DESIGN).gds      $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/7_eco/$(DESIGN).lef      $(HANDOFF)/$(DESIGN).lef
+	cp $(BUILD)/7_eco/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_slow.lib
+	cp $(BUILD)/7_eco/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_fast.lib
+	cp $(BUILD)/7_eco/$(DESIGN).v        $(HANDOFF)/$(DESIGN).v
+	cp $(BUILD)/7_eco/$(DESIGN).spef     $(HANDOFF)/$(DESIGN).spef
 	cp $(SDC)                              $(HANDOFF)/$(DESIGN).sdc
 
 versions:

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/rpu/1_synth/rpu.v"
-def   = "build/rpu/6_final/rpu.def"
-gds   = "build/rpu/6_final/rpu.gds"
+def   = "build/rpu/7_eco/rpu.def"
+gds   = "build/rpu/7_eco/rpu.gds"
 
 # ---------------------------------------------------------------
 # Modes

@@ -1,0 +1,111 @@
+# ---------------------------------------------------------------
+# cts.tcl  Clock trees, then timing repair against port budgets
+# ---------------------------------------------------------------
+
+set load_corners {slow fast}
+source $::env(FLOW_DIR)/lib/load.tcl
+source $::env(BLOCK_DIR)/clock.tcl
+
+set padded {}
+foreach name $rules(padded_masters) {
+    if {[[ord::get_db] findMaster $name] ne "NULL"} { lappend padded $name }
+}
+
+# ---------------------------------------------------------------
+# SRAM clock pins off the tree
+# ---------------------------------------------------------------
+set macro_pins {}
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock(macro_master)} { continue }
+    set iterm [$inst findITerm $clock(macro_pin)]
+    lappend macro_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+
+# ---------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------
+set_placement_padding -masters $padded -left $rules(padding_sites) -right $rules(padding_sites)
+clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) \
+    -max_skew $clock(max_skew) -sink_clustering_size $clock(sink_cluster)
+
+# ---------------------------------------------------------------
+# SRAM clock pins onto the nearest leaf net
+# ---------------------------------------------------------------
+# A leaf net is driven by a tree buffer and reaches register clock pins.
+set leaf_drivers {}
+foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver NULL
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+            incr registers
+        }
+    }
+    if {$driver ne "NULL" && $registers > 0} { lappend leaf_drivers [list $driver $net] }
+}
+if {[llength $leaf_drivers] == 0} { stage_fail "no leaf nets found after the clock tree" }
+foreach item $macro_pins {
+    lassign $item iterm old_net
+    lassign [[$iterm getInst] getLocation] x y
+    set pin_box [$iterm getBBox]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaf_drivers {
+        lassign $leaf driver net
+        # Only leaves of the macro's own clock
+        if {[clock_root $net] ne [clock_root $old_net]} { continue }
+        set box [[$driver getInst] getBBox]
+        set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { stage_fail "no leaf net for [[$iterm getInst] getName]" }
+    $iterm connect $best
+    puts [format "cts: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [um $best_distance]]
+}
+
+# ---------------------------------------------------------------
+# Constraints with the tree built
+# ---------------------------------------------------------------
+# Port budgets count from the mean clock arrival, which the SDC takes
+# from the tree once clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------
+estimate_parasitics -placement
+repair_clock_nets
+set_placement_padding -masters $padded -left $rules(padding_sites) -right $rules(padding_sites)
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $block(hold_margin)
+set_placement_padding -masters $padded -left $rules(padding_sites) -right $rules(padding_sites)
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# ---------------------------------------------------------------
+# Reports and results
+# ---------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_skew > $::env(REPORTS)/skew.rpt
+report_clock_latency > $::env(REPORTS)/latency.rpt
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -digits 1 > $::env(REPORTS)/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $::env(REPORTS)/hold_$corner.rpt
+}
+report_worst_slack -max > $::env(REPORTS)/summary.rpt
+report_worst_slack -min >> $::env(REPORTS)/summary.rpt
+report_tns >> $::env(REPORTS)/summary.rpt
+report_design_area >> $::env(REPORTS)/summary.rpt
+save_stage

@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------
+# setup.tcl  Block settings of rpu by flow stage
+# ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------
+set block(top)                 rpu
+set block(site)                asap7sc7p5t
+set block(dont_use)            {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
+set block(signal_layers)       M2-M7
+set block(trunk_layers)        M5-M7
+set block(layer_rc_m8)         8.4e-3
+set block(layer_rc_m9)         8.9e-3
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+set block(utilization)         0.52
+set block(aspect)              2.0
+set block(die_margin)          2.16
+set block(macro_master)        fakeram_256x128
+set block(macro_channel)       14.04
+set block(macro_halo)          2.0
+set block(tap_master)          TAPCELL_ASAP7_75t_R
+set block(tap_distance)        25
+set block(pin_layer_h)         M4
+set block(pin_layer_v)         M5
+set block(pin_pitch)           0.864
+set block(region_density)      0.45
+
+# ---------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------
+set block(rail_width)          0.018
+set block(m5_width)            0.12
+set block(m5_pitch)            5.12
+set block(m8_width)            1.2
+set block(m8_pitch)            5.12
+set block(m9_width)            1.6
+set block(m9_pitch)            20.48
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+set block(scan_chains)         8
+set block(scan_flop_from)      DFFHQNx1_ASAP7_75t_*
+set block(scan_flop_to)        SDFHx1_ASAP7_75t_
+set block(scan_pix_clock)      clk_pix
+set block(scan_exclude)        {u_reset_sync_core.* u_reset_sync_pix.*}
+set block(lockup_master)       DLLx1_ASAP7_75t_R
+set block(scan_en_buffer)      BUFx4_ASAP7_75t_R
+set block(scan_en_fanout)      32
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+set block(place_density)       0.60
+set block(hold_margin)         0.010
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+set block(cts_buffers)         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set block(cts_root_buffer)     BUFx24_ASAP7_75t_R
+set block(cts_max_skew)        60
+
+# ---------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------
+set block(fill_masters)        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

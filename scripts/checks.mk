@@ -1,0 +1,79 @@
+# ---------------------------------------------------------------
+# checks.mk  Scan, reset and target checks beside sign-off
+# ---------------------------------------------------------------
+# Included by the Makefile after tools/tools.mk and tools/verify.mk.
+# The checks read what the flow has built and build nothing themselves,
+# so a missing netlist, database or report fails the check.
+
+VERIFY_DIR    = $(BUILD)/verify
+SCAN_NETLIST ?= $(BUILD)/7_eco/$(DESIGN).v
+BENCH_LOG    ?= $(BUILD)/logs/bench_workload.log
+CHECK_SEED   ?= 1
+
+.PHONY: check-scripts check-scan check-scan-placed check-reset check-reset-rtl check-reset-netlist \
+        check-targets check-scripts-negative
+
+check-scripts: check-scan check-reset check-targets
+
+# ---------------------------------------------------------------
+# Scan shift through every chain
+# ---------------------------------------------------------------
+check-scan:
+	scripts/scan_shift_check $(SCAN_NETLIST) --work $(VERIFY_DIR)/scan --seed $(CHECK_SEED)
+
+check-scan-placed:
+	scripts/scan_shift_check $(BUILD)/3_place/$(DESIGN).v --work $(VERIFY_DIR)/scan_placed --seed $(CHECK_SEED)
+
+# ---------------------------------------------------------------
+# Four-state reset
+# ---------------------------------------------------------------
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	scripts/reset_check --rtl $(RTL_FILES) --work $(VERIFY_DIR)/reset --seed $(CHECK_SEED)
+
+check-reset-netlist:
+	scripts/reset_check --netlist $(SYNTH_NETLIST) --work $(VERIFY_DIR)/reset --seed $(CHECK_SEED)
+
+# ---------------------------------------------------------------
+# Targets outside sign-off
+# ---------------------------------------------------------------
+check-targets:
+	@mkdir -p $(BUILD)/reports
+	scripts/targets_check --bench-log $(BENCH_LOG) --work $(VERIFY_DIR)/targets \
+	    | tee $(BUILD)/reports/targets.txt
+
+# ---------------------------------------------------------------
+# Each check against a known-bad input
+# ---------------------------------------------------------------
+# Every step must fail for the reason named in its log, or the target fails.
+NEGATIVE_DIR = $(VERIFY_DIR)/negative
+, := ,
+
+define expect_failure
+	@echo "negative: $(1)"
+	@if $(2) > $(NEGATIVE_DIR)/$(1).log 2>&1; then \
+	    echo "negative: $(1) passed a bad input"; exit 1; fi
+	@grep -E -q '$(3)' $(NEGATIVE_DIR)/$(1).log || { echo "negative: $(1) failed for another reason:"; \
+	    tail -n 5 $(NEGATIVE_DIR)/$(1).log; exit 1; }
+	@grep -E '$(3)' $(NEGATIVE_DIR)/$(1).log | head -n 3 | sed 's/^/    /'
+endef
+
+check-scripts-negative:
+	@rm -rf $(NEGATIVE_DIR)
+	@mkdir -p $(NEGATIVE_DIR)
+	tests/negative/faulty_netlist scan_cut $(SCAN_NETLIST) $(NEGATIVE_DIR)/scan_cut.v
+	tests/negative/faulty_netlist gate_test $(SCAN_NETLIST) $(NEGATIVE_DIR)/gate_test.v
+	tests/negative/faulty_netlist gate_closed $(SYNTH_NETLIST) $(NEGATIVE_DIR)/gate_closed.v
+	$(call expect_failure,scan_cut,scripts/scan_shift_check $(NEGATIVE_DIR)/scan_cut.v \
+	    --work $(NEGATIVE_DIR)/scan_cut,is tied to|lie on no chain)
+	$(call expect_failure,gate_test,scripts/scan_shift_check $(NEGATIVE_DIR)/gate_test.v \
+	    --work $(NEGATIVE_DIR)/gate_test,chain [0-9]+: length [0-9]+$(,) FAIL)
+	$(call expect_failure,gate_closed,scripts/reset_check --netlist $(NEGATIVE_DIR)/gate_closed.v \
+	    --work $(NEGATIVE_DIR)/gate_closed,RESET at .*(are|is) [01]*[xz])
+	printf 'FIGURE frame_latency_cycles 541330\nFIGURE frame_latency_core_cycles 541318\nFIGURE frame_latency_core_cycles 541319\nFIGURE frame_latency_port_cycles 541330\nFIGURE frame_latency_port_cycles 541328\n' \
+	    > $(NEGATIVE_DIR)/bench_workload.log
+	$(call expect_failure,targets,scripts/targets_check --only latency --only skew \
+	    --bench-log $(NEGATIVE_DIR)/bench_workload.log --spef $(NEGATIVE_DIR)/absent.spef \
+	    --work $(NEGATIVE_DIR)/targets,frame_latency_core_identity.*FAIL)
+	@echo "negative: every check failed on its bad input"

@@ -1,0 +1,146 @@
+# ---------------------------------------------------------------
+# derive_rules.tcl  Manufacturability rules derived from the kit
+# ---------------------------------------------------------------
+# Usage: tclsh scripts/derive_rules.tcl OUTPUT.tcl
+# Reads TECH_LEF, LIB_SLOW and TRACKS from the environment.
+
+proc fail {message} {
+    puts stderr "derive_rules: $message"
+    exit 1
+}
+
+proc read_text {path} {
+    if {![file readable $path]} { fail "cannot read $path" }
+    set channel [open $path rb]
+    set data [read $channel]
+    close $channel
+    if {[string match *.gz $path]} { set data [zlib gunzip $data] }
+    return $data
+}
+
+foreach name {TECH_LEF LIB_SLOW TRACKS} {
+    if {![info exists ::env($name)]} { fail "environment variable $name is not set" }
+}
+if {[llength $argv] != 1} { fail "usage: derive_rules.tcl OUTPUT.tcl" }
+set output [lindex $argv 0]
+
+# Rule parameters
+set trunk_bottom     M5
+set trunk_top        M7
+set reserved_layers  {M6 M7}
+set reserved_every   5
+set padding_sites    1
+set padding_inputs   4
+
+# Routing layers of the technology LEF
+set layer_order {}
+set current ""
+foreach line [split [read_text $::env(TECH_LEF)] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set current $name
+    } elseif {$current ne "" && [regexp {^\s*TYPE\s+ROUTING} $line]} {
+        lappend layer_order $current
+    } elseif {$current ne "" && [regexp {^\s*DIRECTION\s+(HORIZONTAL|VERTICAL)} $line -> dir]} {
+        set direction($current) $dir
+    } elseif {$current ne "" && [regexp {^\s*WIDTH\s+([0-9.]+)\s*;} $line -> width]} {
+        if {![info exists min_width($current)]} { set min_width($current) $width }
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $current} {
+        set current ""
+    }
+}
+foreach layer [concat $trunk_bottom $trunk_top $reserved_layers] {
+    if {[lsearch -exact $layer_order $layer] < 0} { fail "$layer is no routing layer of $::env(TECH_LEF)" }
+    if {![info exists direction($layer)]} { fail "$layer has no preferred direction" }
+}
+set trunk_layers [lrange $layer_order [lsearch -exact $layer_order $trunk_bottom] [lsearch -exact $layer_order $trunk_top]]
+
+# Track definitions of the reserved layers
+foreach line [split [read_text $::env(TRACKS)] \n] {
+    if {[regexp {^\s*make_tracks\s+(\S+)\s+(.*)$} $line -> layer options]} {
+        array set option $options
+        set track($layer) [list $option(-x_offset) $option(-x_pitch) $option(-y_offset) $option(-y_pitch)]
+        array unset option
+    }
+}
+set reserved {}
+foreach layer $reserved_layers {
+    if {![info exists track($layer)]} { fail "no track definition for $layer in $::env(TRACKS)" }
+    lassign $track($layer) x_offset x_pitch y_offset y_pitch
+    # A horizontal layer's tracks are rows at fixed y, a vertical layer's columns at fixed x.
+    if {$direction($layer) eq "HORIZONTAL"} {
+        set axis y
+        set offset $y_offset
+        set pitch $y_pitch
+    } else {
+        set axis x
+        set offset $x_offset
+        set pitch $x_pitch
+    }
+    set first [expr {$offset + ($reserved_every - 1) * $pitch}]
+    set step  [expr {$reserved_every * $pitch}]
+    lappend reserved [list $layer $axis [format %.4f $first] [format %.4f $step] $min_width($layer) $pitch]
+}
+
+# Cells that get placement padding
+set padded {}
+set counts(flop) 0
+set counts(gate) 0
+set counts(wide) 0
+foreach library $::env(LIB_SLOW) {
+    set cell ""
+    foreach line [split [read_text $library] \n] {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+            if {$cell ne ""} { lappend cells $cell [list $inputs $kind] }
+            set cell $name
+            set inputs 0
+            set kind ""
+            set in_pin 0
+        } elseif {$cell eq ""} {
+            continue
+        } elseif {[regexp {^\s*pin\s*\(} $line]} {
+            set in_pin 1
+        } elseif {$in_pin && [regexp {^\s*direction\s*:\s*input\s*;} $line]} {
+            incr inputs
+            set in_pin 0
+        } elseif {[regexp {^\s*ff\s*\(} $line]} {
+            set kind flop
+        } elseif {[regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
+            set kind gate
+        }
+    }
+    if {$cell ne ""} { lappend cells $cell [list $inputs $kind] }
+}
+foreach {cell properties} $cells {
+    lassign $properties inputs kind
+    if {$kind eq "" && $inputs >= $padding_inputs} { set kind wide }
+    if {$kind ne "" && [lsearch -exact $padded $cell] < 0} {
+        lappend padded $cell
+        incr counts($kind)
+    }
+}
+if {$counts(flop) == 0 || $counts(gate) == 0 || $counts(wide) == 0} {
+    fail "no flops, clock gates or wide cells found in LIB_SLOW ($counts(flop), $counts(gate), $counts(wide))"
+}
+
+# Rules file
+set channel [open $output.tmp w]
+puts $channel "# ---------------------------------------------------------------"
+puts $channel "# [file tail $output]  Manufacturability rules derived from the kit"
+puts $channel "# ---------------------------------------------------------------"
+puts $channel "# Generated by scripts/derive_rules.tcl, not to be edited."
+puts $channel "# Reserved tracks are numbered 1, 2, 3 ... from the die origin, and every fifth is kept free."
+puts $channel ""
+puts $channel "# Clock trunk"
+puts $channel [format "set rules(trunk_layers)     {%s}" $trunk_layers]
+puts $channel ""
+puts $channel "# Reserved tracks: layer axis first step width pitch"
+puts $channel [format "set rules(reserved)         {%s}" $reserved]
+puts $channel ""
+puts $channel "# Placement padding: $counts(flop) flops, $counts(gate) clock gates, $counts(wide) cells of $padding_inputs or more inputs"
+puts $channel [format "set rules(padding_sites)    %d" $padding_sites]
+puts $channel "set rules(padded_masters)   {"
+foreach cell [lsort $padded] { puts $channel "    $cell" }
+puts $channel "}"
+close $channel
+file rename -force $output.tmp $output
+puts "derive_rules: [llength $padded] padded masters, trunk on $trunk_layers, reserved [join $reserved {, }]"
