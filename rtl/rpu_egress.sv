@@ -122,9 +122,21 @@ module rpu_egress
     end
   end
 
+  // The FIFO words are never reset, so tuser and tlast are forced low
+  // whenever no beat is loaded, and four-state simulation never shows
+  // them unknown.
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else if (load) begin
+      {m_axis_tuser, m_axis_tlast} <= fifo_empty ? 2'b00 : mem[read_ptr[PTR_W-2:0]][M_DATA_W+1:M_DATA_W];
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (load) begin
-      {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= mem[read_ptr[PTR_W-2:0]];
+      m_axis_tdata <= mem[read_ptr[PTR_W-2:0]][M_DATA_W-1:0];
     end
   end
 
