@@ -6,7 +6,7 @@ FLOW_DIR  = flow
 BLOCK_DIR = flow/$(DESIGN)
 RULES     = $(BUILD)/rules/rules.tcl
 TRACKS    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
-FLOW_LIB  = $(wildcard $(FLOW_DIR)/lib/*.tcl) $(BLOCK_DIR)/setup.tcl
+FLOW_LIB  = $(addprefix $(FLOW_DIR)/lib/,load.tcl util.tcl floorplan.tcl pdn.tcl scan_swap.tcl) $(BLOCK_DIR)/setup.tcl
 VIEWER   ?= openroad
 GDS_MERGE ?= klayout -zz
 
@@ -28,7 +28,7 @@ define run_stage
 	  { grep -E "FLOW-ERROR|Error" $(BUILD)/logs/$(1).log | tail -5; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; }
 endef
 
-.PHONY: rules floorplan place cts route final eco ci-place check-floorplan rule-report pictures check-negative
+.PHONY: rules floorplan place cts route final eco ci-place check-floorplan rule-report pictures check-negative layout-picture
 
 # ---------------------------------------------------------------
 # Manufacturability rules
@@ -51,16 +51,16 @@ final: $(STAGE_FINAL)
 $(STAGE_FLOORPLAN): $(call stamp,floorplan,$(NETLIST_SYNTH) $(SDC) $(FLOW_LIB) $(BLOCK_DIR)/floorplan.tcl) $(RULES)
 	$(call run_stage,2_floorplan,$(FLOW_DIR)/lib/floorplan.tcl,$(NETLIST_SYNTH),$@)
 
-$(STAGE_PLACE): $(STAGE_FLOORPLAN)
+$(STAGE_PLACE): $(STAGE_FLOORPLAN) $(call stamp,place,$(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan_stitch.tcl)
 	$(call run_stage,3_place,$(FLOW_DIR)/lib/place.tcl,$<,$@)
 
-$(STAGE_CTS): $(STAGE_PLACE) $(BLOCK_DIR)/clock.tcl
+$(STAGE_CTS): $(STAGE_PLACE) $(call stamp,cts,$(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/util.tcl $(BLOCK_DIR)/clock.tcl)
 	$(call run_stage,4_cts,$(FLOW_DIR)/lib/cts.tcl,$<,$@)
 
-$(STAGE_ROUTE): $(STAGE_CTS)
+$(STAGE_ROUTE): $(STAGE_CTS) $(call stamp,route,$(FLOW_DIR)/lib/route.tcl)
 	$(call run_stage,5_route,$(FLOW_DIR)/lib/route.tcl,$<,$@)
 
-$(STAGE_FINAL): $(STAGE_ROUTE)
+$(STAGE_FINAL): $(STAGE_ROUTE) $(call stamp,final,$(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/timing_view.tcl $(FLOW_DIR)/lib/gds_merge.py)
 	$(call run_stage,6_final,$(FLOW_DIR)/lib/finish.tcl,$<,$@)
 	$(call run_stage,6_final_slow,$(FLOW_DIR)/lib/timing_view.tcl,$@,$@,VIEW_CORNER=slow)
 	$(call run_stage,6_final_fast,$(FLOW_DIR)/lib/timing_view.tcl,$@,$@,VIEW_CORNER=fast)
@@ -75,8 +75,9 @@ STAGE_ECO = $(BUILD)/7_eco/$(DESIGN).odb
 
 eco: $(STAGE_ECO)
 
-$(STAGE_ECO): $(STAGE_FINAL) $(BLOCK_DIR)/eco.tcl
+$(STAGE_ECO): $(STAGE_FINAL) $(call stamp,eco,$(BLOCK_DIR)/eco.tcl)
 	$(call run_stage,7_eco,$(BLOCK_DIR)/eco.tcl,$<,$@)
+	$(call run_stage,7_eco_shift,$(BLOCK_DIR)/eco.tcl,$@,$@,RPU_MODE=shift)
 	$(call run_stage,7_eco_slow,$(FLOW_DIR)/lib/timing_view.tcl,$@,$@,VIEW_CORNER=slow)
 	$(call run_stage,7_eco_fast,$(FLOW_DIR)/lib/timing_view.tcl,$@,$@,VIEW_CORNER=fast)
 	$(GDS_MERGE) -rd def_file=$(BUILD)/7_eco/$(DESIGN).def -rd gds=$(BUILD)/7_eco/$(DESIGN).gds \
@@ -95,8 +96,8 @@ check-floorplan:
 RULE_REPORT_DEF ?= $(BUILD)/7_eco/$(DESIGN).def
 
 rule-report:
-	@mkdir -p $(BUILD)/reports/6_final
-	STAGE_DEF=$(RULE_REPORT_DEF) REPORT=$(BUILD)/reports/6_final/rule_report.rpt \
+	@mkdir -p $(BUILD)/reports/7_eco
+	STAGE_DEF=$(RULE_REPORT_DEF) REPORT=$(BUILD)/reports/7_eco/rule_report.rpt \
 	  $(PNR_RUN) scripts/rule_report.tcl
 
 # ---------------------------------------------------------------
@@ -143,3 +144,10 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > /dev/null
 	STAGE_DEF=$(BUILD)/3_place/$(DESIGN).def PICTURE=$(BUILD)/pictures/3_place_congestion.png HEATMAP=routing \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/congestion.log
+
+# The README's picture, drawn from the ECO database and reduced in size
+layout-picture:
+	@mkdir -p $(BUILD)/pictures
+	STAGE_DEF=$(BUILD)/7_eco/$(DESIGN).def PICTURE=$(BUILD)/pictures/7_eco.png \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > /dev/null
+	convert $(BUILD)/pictures/7_eco.png -resize 700x -colors 64 runs/layout.png

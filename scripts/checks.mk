@@ -7,7 +7,7 @@
 
 VERIFY_DIR    = $(BUILD)/verify
 SCAN_NETLIST ?= $(BUILD)/7_eco/$(DESIGN).v
-BENCH_LOG    ?= $(BUILD)/logs/bench_workload.log
+BENCH_LOG    ?= build/signoff/$(DESIGN)/bench/run.test=workload,seed=1.log
 CHECK_SEED   ?= 1
 
 .PHONY: check-scripts check-scan check-scan-placed check-reset check-reset-rtl check-reset-netlist \

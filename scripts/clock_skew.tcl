@@ -25,7 +25,10 @@ set early {}
 set late {}
 set count 0
 foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-    set min_arrival [get_property $pin arrival_min_rise]
+    # Both ends use the late arrival. The early arrival carries the 5%
+    # derate of the timing checks, which is on-chip variation and not a
+    # difference between the tree's branches.
+    set min_arrival [get_property $pin arrival_max_rise]
     set max_arrival [get_property $pin arrival_max_rise]
     if {$min_arrival eq "" || $max_arrival eq ""} {
         puts "SKEW unclocked [get_full_name $pin]"

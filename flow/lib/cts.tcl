@@ -48,26 +48,42 @@ foreach net [$db_block getNets] {
     if {$driver ne "NULL" && $registers > 0} { lappend leaf_drivers [list $driver $net] }
 }
 if {[llength $leaf_drivers] == 0} { stage_fail "no leaf nets found after the clock tree" }
+set macro_index 0
 foreach item $macro_pins {
     lassign $item iterm old_net
     lassign [[$iterm getInst] getLocation] x y
     set pin_box [$iterm getBBox]
     set best ""
+    set best_driver ""
     set best_distance 0
     foreach leaf $leaf_drivers {
         lassign $leaf driver net
-        # Only leaves of the macro's own clock
+        # Only ungated leaves of the macro's own clock, because the SRAMs
+        # are read and written while every unit's gate may be closed
         if {[clock_root $net] ne [clock_root $old_net]} { continue }
+        if {[clock_gated $net]} { continue }
         set box [[$driver getInst] getBBox]
         set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
+            set best_driver $driver
             set best_distance $distance
         }
     }
     if {$best eq ""} { stage_fail "no leaf net for [[$iterm getInst] getName]" }
-    $iterm connect $best
-    puts [format "cts: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [um $best_distance]]
+
+    # The macro hangs on the net that feeds the nearest leaf buffer,
+    # through a buffer of its own at the pin. That buffer takes the place
+    # of the leaf level, so the macro is clocked with the registers, and
+    # keeps the macro's clock load off the leaf net.
+    set parent [[[$best_driver getInst] findITerm A] getNet]
+    $iterm connect $parent
+    set inst_name [[$iterm getInst] getName]
+    incr macro_index
+    set location [list [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+    insert_buffer -buffer_cell $clock(macro_buffer) -load_pins [get_pins $inst_name/[[$iterm getMTerm] getName]] \
+        -location $location -buffer_name macro_clock_$macro_index -net_name macro_clock_$macro_index
+    puts [format "cts: %s below %s, %.1f um from the leaf driver" [[$iterm getInst] getName] [$parent getName] [um $best_distance]]
 }
 
 # ---------------------------------------------------------------

@@ -48,6 +48,15 @@ source $::env(FLOW_DIR)/lib/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $block(place_density)
 
 # ---------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------
+buffer_ports -inputs -outputs
+
+# scan_mode is a constant of the functional constraints, which
+# buffer_ports leaves out, so it gets its buffer by hand.
+insert_buffer -buffer_cell $block(port_buffer) -net scan_mode -buffer_name scan_mode_port -net_name scan_mode_port
+
+# ---------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------
 estimate_parasitics -placement

@@ -144,6 +144,27 @@ proc clock_root {net} {
     return $root
 }
 
+proc clock_gated {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return 0 }
+        if {[[$driver getInst] findITerm GCLK] ne "NULL"} { return 1 }
+        set next NULL
+        foreach pin {CLK A} {
+            set input [[$driver getInst] findITerm $pin]
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
 proc flop_root {inst} {
     return [clock_root [[$inst findITerm CLK] getNet]]
 }

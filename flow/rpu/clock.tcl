@@ -13,3 +13,4 @@ set clock(sink_cluster) 24
 # the registers and not on a tree of their own.
 set clock(macro_master) $block(macro_master)
 set clock(macro_pin)    clk
+set clock(macro_buffer) BUFx8_ASAP7_75t_R

@@ -24,9 +24,15 @@ global_route -start_incremental
 # ---------------------------------------------------------------
 # Edits
 # ---------------------------------------------------------------
-# Timing repair against the extracted parasitics of the final layout:
-# setup first, then hold with the flow's margin.
-repair_timing -setup
+# Repair against the extracted parasitics of the final layout: slew
+# and capacitance, setup, then hold with the flow's margin.
+# The shift pass runs with the scan-shift constraints, where scan_en is
+# timed, and repairs only the hold of the scan paths.
+set eco_mode [expr {[info exists ::env(RPU_MODE)] ? $::env(RPU_MODE) : "func"}]
+if {$eco_mode eq "func"} {
+    repair_design
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $block(hold_margin)
 
 # ---------------------------------------------------------------

@@ -49,8 +49,9 @@ set block(scan_flop_to)        SDFHx1_ASAP7_75t_
 set block(scan_pix_clock)      clk_pix
 set block(scan_exclude)        {u_reset_sync_core.* u_reset_sync_pix.*}
 set block(lockup_master)       DLLx1_ASAP7_75t_R
-set block(scan_en_buffer)      BUFx4_ASAP7_75t_R
-set block(scan_en_fanout)      32
+set block(scan_en_buffer)      BUFx6f_ASAP7_75t_R
+set block(scan_en_fanout)      12
+set block(port_buffer)         BUFx4_ASAP7_75t_R
 
 # ---------------------------------------------------------------
 # Placement
