@@ -51,6 +51,7 @@ Residual and Jacobian    ``rpu_jacobian``           clk_core    Residual, robust
 Accumulator              ``rpu_accumulator``        clk_core    LANES lanes, sum drain chain
 Accumulator lane         ``rpu_accumulator_lane``   clk_core    One multiplier and I phase accumulators
 Solver                   ``rpu_solver``             clk_core    Fixed-time LDL^T solve and homography update
+Solver shifter           ``rpu_solver_shift``       --          Saturating power-of-two scale of a word
 Parallax                 ``rpu_parallax``           clk_core    Height along the FOE line
 Output                   ``rpu_egress``             clk_core    Leading packet, height beats, output FIFO
 Sequencer                ``rpu_sequencer``          clk_core    Frame, pass and solve schedule, roles, clock enables
@@ -428,8 +429,9 @@ template.
 
 The outline is 2:1 with its long side west to east, in the direction of
 the data flow. The core is sized so that standard cells, taps and macros
-fill 52% of it after the first synthesis; runs/ records the resulting
-outline. The eight macros stand in one row along the north edge,
+fill 52% of it after the first synthesis. The frozen netlist (66,481
+cells) gives a die of 293.76 x 146.88 um (43,147 um2) and a core of
+289.44 x 142.56 um (41,263 um2), filled to 51.6% at the start (run R06). The eight macros stand in one row along the north edge,
 unrotated (R0, and MY for the mirrored one), because their M4 power
 stripes and pins lose pin access and grid straps when turned. They form
 four facing pairs, the A and B bank of one parity with their pin edges

@@ -1,0 +1,30 @@
+..
+   -------------------------------------------------------------------
+   runs.rst  Table of the runs of rpu
+   -------------------------------------------------------------------
+
+===============
+rpu run table
+===============
+
+Each run that decided something is listed below with the last stage it
+reached and its figures at the slow corner (SS 0.63 V 100 C). Setup and
+hold are the flow's own figures after the ECO stage, or the sign-off
+command's where a sign-off ran (marked s). Overflow is the global route's
+count of tracks over the derated gcell capacity. Area is the standard-cell
+and macro area of the design. The record of each run holds the details.
+
+====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
+Run   Record                       Stage       WNS       TNS     Hold WNS    Overflow  DRC    Area
+====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
+R01   r01_first_synthesis          synthesis   -19.8 ps  --      --          --        --     20,894 um2
+R03   r03_first_signoff            sign-off    +32.1 s   0       -52.0 s     6,997     0      23,441 um2
+R04   r04_port_buffers_and_scan    ECO         +29.1 ps  0       +7.6 ps     2,798     0      23,484 um2
+R05   r05_sram_clock_level         sign-off    +28.3 s   0       +5.5 s      2,749     0      23,314 um2
+R06   r06_scan_enable_slew         sign-off    +34.0 s   0       +7.6 s      2,740     0      23,302 um2
+====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
+
+R01 has no wires or clock tree, and its WNS is that of the constraints
+alone. The hold figure of R03 is the scan-shift mode's, which the flow did
+not yet repair. R02 is the mutants run (``r02_mutants``), which has no
+layout.
