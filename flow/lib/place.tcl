@@ -60,7 +60,7 @@ insert_buffer -buffer_cell $block(port_buffer) -net scan_mode -buffer_name scan_
 # Repair and legalization
 # ---------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $block(slew_margin) -feeder_margin $block(slew_margin)
 set_placement_padding -masters $padded -left $rules(padding_sites) -right $rules(padding_sites)
 detailed_placement
 estimate_parasitics -placement

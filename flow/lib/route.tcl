@@ -33,7 +33,7 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/c
 # Repair on global routes
 # ---------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $block(slew_margin) -feeder_margin $block(slew_margin)
 repair_timing -setup
 repair_timing -hold -hold_margin $block(hold_margin)
 set_placement_padding -masters $padded -left $rules(padding_sites) -right $rules(padding_sites)

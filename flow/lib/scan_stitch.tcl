@@ -169,6 +169,12 @@ while {[llength $loads] > $block(scan_en_fanout)} {
     foreach group [split_loads $loads $block(scan_en_fanout)] {
         set buffer [odb::dbInst_create $db_block $buffer_master "scan_en_buffer_${level}_$buffers"]
         set net [odb::dbNet_create $db_block "scan_en_${level}_$buffers"]
+
+        # The functional constraints hold scan_en constant, so later
+        # repairs would shrink the tree's buffers to the smallest size and
+        # leave the shift mode with slow edges. The tree is kept as built.
+        $buffer setDoNotTouch 1
+        $net setDoNotTouch 1
         [$buffer findITerm Y] connect $net
         set sum_x 0
         set sum_y 0

@@ -30,7 +30,7 @@ global_route -start_incremental
 # timed, and repairs only the hold of the scan paths.
 set eco_mode [expr {[info exists ::env(RPU_MODE)] ? $::env(RPU_MODE) : "func"}]
 if {$eco_mode eq "func"} {
-    repair_design
+    repair_design -slew_margin $block(slew_margin) -feeder_margin $block(slew_margin)
     repair_timing -setup
 }
 repair_timing -hold -hold_margin $block(hold_margin)

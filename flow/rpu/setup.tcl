@@ -58,6 +58,7 @@ set block(port_buffer)         BUFx4_ASAP7_75t_R
 # ---------------------------------------------------------------
 set block(place_density)       0.60
 set block(hold_margin)         0.010
+set block(slew_margin)         20
 
 # ---------------------------------------------------------------
 # Clock tree
