@@ -77,6 +77,7 @@ constant, and the later repairs had shrunk the tree's buffers to BUFx2,
 the smallest size, and added slew buffers of their own. A trial layout
 with a 20% slew margin in every slew repair still had the tree in BUFx2
 and 112 pins over the limit in a timing run of its own. The tree's
-buffers and nets are now kept as built (do-not-touch), so no repair can
-resize them, and the next run is to show the effect. Until then the miss
+buffers are now kept as built (do-not-touch), so no repair can resize
+them, while its nets stay open to the hold buffers of the shift mode. The
+next run is to show the effect. Until then the miss
 stands in ``signoff/pending``.

@@ -164,17 +164,13 @@ foreach iterm [$scan_en_net getITerms] {
 }
 set level 0
 set buffers 0
+set tree_cells {}
 while {[llength $loads] > $block(scan_en_fanout)} {
     set next {}
     foreach group [split_loads $loads $block(scan_en_fanout)] {
         set buffer [odb::dbInst_create $db_block $buffer_master "scan_en_buffer_${level}_$buffers"]
         set net [odb::dbNet_create $db_block "scan_en_${level}_$buffers"]
-
-        # The functional constraints hold scan_en constant, so later
-        # repairs would shrink the tree's buffers to the smallest size and
-        # leave the shift mode with slow edges. The tree is kept as built.
-        $buffer setDoNotTouch 1
-        $net setDoNotTouch 1
+        lappend tree_cells $buffer
         [$buffer findITerm Y] connect $net
         set sum_x 0
         set sum_y 0
@@ -199,4 +195,10 @@ while {[llength $loads] > $block(scan_en_fanout)} {
     incr level
 }
 global_connect
+
+# The functional constraints hold scan_en constant, so later repairs
+# would shrink the tree's buffers to the smallest size and leave the
+# shift mode with slow edges. The buffers are kept as built, while the
+# nets stay open to the hold buffers of the shift mode.
+foreach cell $tree_cells { $cell setDoNotTouch 1 }
 puts "scan_stitch: scan_en tree of $buffers buffers in $level levels"
