@@ -10,11 +10,10 @@ Licancabur-RPU plan review
 1 Findings
 ==========
 
-The plan was reviewed against the statement of work before design work
-started, by reading concrete cases through it. Each finding that could be
-shown with a failing case is listed in the table below with its severity,
-the change made to the plan or specification, and the bench run or flow
-check that covers it. Bench runs are named by their ``+test`` value.
+Each fault of the plan that was shown with a failing case, before the
+design work, is listed in the table below with its severity, the change
+made to the plan or specification, and the bench run or flow check that
+covers it. Bench runs are named by their ``+test`` value.
 
 ====  ========  =============================================================  ==================================================================  ============================================
 No.   Severity  Failing case                                                   Fix                                                                 Covered by
@@ -44,8 +43,9 @@ R9    low       Chain balance within 10% cannot include the clk_pix chain      C
 2 Second review
 ===============
 
-A second reading of the plan found the cases below. Each held for the
-plan, and each is now settled in the specification and in the model.
+The cases below were found in a second reading of the plan. Each held
+for the plan, and each is now settled in the specification and in the
+model.
 
 ====  ========  =============================================================  ==================================================================  ============================================
 No.   Severity  Failing case                                                   Fix                                                                 Covered by
