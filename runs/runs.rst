@@ -22,9 +22,11 @@ R03   r03_first_signoff            sign-off    +32.1 s   0       -52.0 s     6,9
 R04   r04_port_buffers_and_scan    ECO         +29.1 ps  0       +7.6 ps     2,798     0      23,484 um2
 R05   r05_sram_clock_level         sign-off    +28.3 s   0       +5.5 s      2,749     0      23,314 um2
 R06   r06_scan_enable_slew         sign-off    +34.0 s   0       +7.6 s      2,740     0      23,302 um2
+R07   r07_scan_enable_kept         timing (b)  +7.2 ps   0       +5.9 ps     6,518     0      23,590 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 R01 has no wires or clock tree, and its WNS is that of the constraints
-alone. The hold figure of R03 is the scan-shift mode's, which the flow did
+alone. (b) R07 ran the sign-off command's timing groups only, which found
+every slack item met; its WNS is the flow's. The hold figure of R03 is the scan-shift mode's, which the flow did
 not yet repair. R02 is the mutants run (``r02_mutants``), which has no
 layout.
