@@ -43,8 +43,13 @@ the cause of the rise was not isolated.
 
 The slew misses are gone: sign-off reported that nothing fails under the
 two pending slew rows, which were then removed. Its slack check passed 39
-of 39 items. The clocks check had not finished when this record was
-written. The ECO stage's setup
+of 39 items and its clocks check 16 of 16. The electrical check itself
+reported only the two stale pending rows::
+
+   FAIL  electrical   13 of 15 items passed
+     fail pending/slew/func/SS: nothing fails under the pending row rpu:electrical:slew/func/SS: remove the row
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed The ECO stage's setup
 figure fell to +7.2 ps, because its slew repair with the 20% margin
 buffered more nets, and sign-off still found every slack item met.
 
