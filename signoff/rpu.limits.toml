@@ -94,3 +94,10 @@ max = 560000
 [[goal]]
 figure = "bench_pixel_interval_cycles"
 max = 4.0
+
+# Outline at RTL freeze: 293.76 x 146.88 um, 2:1, from the frozen
+# netlist at 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 43148
