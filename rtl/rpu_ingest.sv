@@ -197,9 +197,21 @@ module rpu_ingest
   end
 
   // A pixel reset drops the frame whose beats the ingest has begun to read
-  // or still holds in the FIFO
+  // or still holds in the FIFO. The reset empties the FIFO's read side in
+  // the cycle it arrives, so beats held while idle are taken from the
+  // cycle before.
+  logic beats_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_held <= 1'b0;
+    end else begin
+      beats_held <= state == IDLE && fifo_valid;
+    end
+  end
+
   assign in_flight = (state != SYNC && state != IDLE && state != SKIP) ||
-                     (state == IDLE && fifo_valid);
+                     (state == IDLE && (fifo_valid || beats_held));
 
   always_ff @(posedge clk) begin
     if (rst || pix_reset) begin
