@@ -25,8 +25,9 @@ set trunk_names {}
 foreach net [clock_trunk_nets] { lappend trunk_names [$net getName] }
 set_net_routing -layers $block(trunk_layers) [get_nets $trunk_names]
 puts "route: [llength $trunk_names] clock trunk nets held to $block(trunk_layers)"
-set_global_routing_layer_adjustment M2-M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
+foreach {layer adjustment} $block(layer_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
 
 # ---------------------------------------------------------------
@@ -39,15 +40,19 @@ repair_timing -hold -hold_margin $block(hold_margin)
 set_placement_padding -masters $padded -left $rules(padding_sites) -right $rules(padding_sites)
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
+
+# A new route over the repaired placement: an incremental one reroutes
+# only the changed nets and keeps the others' overflow.
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt -verbose
 
 # ---------------------------------------------------------------
 # Antennas and detailed route
 # ---------------------------------------------------------------
 repair_antennas -jumper_only -ratio_margin 30
 check_placement -verbose
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
+# The trunk nets go first and give way last, so that no signal wire
+# pushes them off their layers.
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1 -first_nets $trunk_names
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 
 # ---------------------------------------------------------------

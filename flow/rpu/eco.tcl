@@ -19,6 +19,11 @@ foreach name $rules(padded_masters) {
 set before {}
 foreach inst [$db_block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
 remove_fillers
+foreach {layer adjustment} $block(layer_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set trunk_names {}
+foreach net [clock_trunk_nets] { lappend trunk_names [$net getName] }
 global_route -start_incremental
 
 # ---------------------------------------------------------------
@@ -56,7 +61,7 @@ check_placement -verbose
 # Route the changes and fill again
 # ---------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion.rpt
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1 -first_nets $trunk_names
 filler_placement $block(fill_masters)
 global_connect
 check_placement -verbose

@@ -107,16 +107,21 @@ set west_x1   [expr {$row_x - $halo}]
 set east_x0   [expr {$row_x1 + $halo}]
 set south_y1  [expr {$row_y - $halo}]
 set lane_y1   [expr {$core_y0 + 0.45 * ($south_y1 - $core_y0)}]
-set lanes_x0  [expr {$row_x + 0.2 * ($row_x1 - $row_x)}]
+set warp_y1   [expr {$core_y0 + 0.8 * ($south_y1 - $core_y0)}]
+set lanes_x0  $row_x
 
-# Input FIFO and ingest in the west strip, at the input pins. The word
-# assembly and write address registers stay free: their 256-bit bus
-# reaches all four channels, and from the west edge it crowded the
-# horizontal layers under the macro row.
-unit_region ingest {u_input_fifo. u_ingest.} $core_x0 $core_y0 $west_x1 $core_y1 1 {u_ingest.wr_data_ u_ingest.wr_addr}
+# Warp generator in the south-west corner, under the input FIFO and
+# ingest. The lanes then take the whole band under the macro row: with
+# the warp between them and the west strip, their logic spilled up to
+# 70 um west of their registers in the layout of run R07.
+unit_region warp {u_warp.} $core_x0 $core_y0 $west_x1 $warp_y1
 
-# Warp generator west of the pixel path, under the macro row
-unit_region warp {u_warp.} $west_x1 $core_y0 $lanes_x0 $south_y1
+# Input FIFO and ingest in the west strip above the warp, centred on the
+# input pins. The word assembly and write address registers stay free:
+# their 256-bit bus reaches all four channels, and from the west edge it
+# crowded the horizontal layers under the macro row.
+unit_region ingest {u_input_fifo. u_ingest.} $core_x0 $warp_y1 $west_x1 [expr {$core_y1 - ($warp_y1 - $core_y0)}] \
+    1 {u_ingest.wr_data_ u_ingest.wr_addr}
 
 # Sampler and Jacobian stage under the middle of the row, over the lanes
 unit_region pixel_path {u_sampler. u_jacobian.} $lanes_x0 $lane_y1 $east_x0 $south_y1

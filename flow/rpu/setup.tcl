@@ -61,6 +61,13 @@ set block(hold_margin)         0.010
 set block(slew_margin)         20
 
 # ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+# Share of each layer's tracks held back from global routing for the
+# wiring inside one gcell, which it does not see (specification, section 7).
+set block(layer_adjustment)    {M2 0.12 M3 0.12 M4 0.05 M5 0.05 M6 0.02 M7 0.02}
+
+# ---------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------
 set block(cts_buffers)         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
