@@ -169,10 +169,17 @@ ci:
 # ---------------------------------------------------------------
 .PHONY: signoff views clean versions
 
+# The own checks run after a failed sign-off too, and the target fails
+# if any of the three failed. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: eco
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory rule-report
-	$(MAKE) --no-print-directory check-scripts
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory rule-report || status=1; \
+	$(MAKE) --no-print-directory check-scripts || status=1; \
+	exit $$status
 
 HANDOFF := build/handoff
 

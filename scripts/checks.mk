@@ -11,7 +11,7 @@ BENCH_LOG    ?= build/signoff/$(DESIGN)/bench/run.test=workload,seed=1.log
 CHECK_SEED   ?= 1
 
 .PHONY: check-scripts check-scan check-scan-placed check-reset check-reset-rtl check-reset-netlist \
-        check-targets check-scripts-negative
+        check-targets check-scripts-negative pin-table
 
 check-scripts: check-scan check-reset check-targets
 
@@ -42,6 +42,18 @@ check-targets:
 	@mkdir -p $(BUILD)/reports
 	scripts/targets_check --bench-log $(BENCH_LOG) --work $(VERIFY_DIR)/targets \
 	    | tee $(BUILD)/reports/targets.txt
+
+# ---------------------------------------------------------------
+# Pin table of the integration notes
+# ---------------------------------------------------------------
+# Regenerates doc/pin_table.rst from the final layout; fails on a port
+# that is missing or off its edge.
+PYTHON  ?= $(or $(PYTHON_EXE),python3)
+PIN_DEF ?= $(BUILD)/7_eco/$(DESIGN).def
+
+pin-table:
+	test -f $(PIN_DEF)
+	$(PYTHON) scripts/pin_table.py $(PIN_DEF) --output doc/pin_table.rst
 
 # ---------------------------------------------------------------
 # Each check against a known-bad input
@@ -76,4 +88,8 @@ check-scripts-negative:
 	$(call expect_failure,targets,scripts/targets_check --only latency --only skew \
 	    --bench-log $(NEGATIVE_DIR)/bench_workload.log --spef $(NEGATIVE_DIR)/absent.spef \
 	    --work $(NEGATIVE_DIR)/targets,frame_latency_core_identity.*FAIL)
+	sed '/^ *- s_axis_tvalid + NET/,/FIXED/ s/FIXED ( [0-9-]* [0-9-]* )/FIXED ( 100000 12 )/' \
+	    $(PIN_DEF) > $(NEGATIVE_DIR)/pin_edge.def
+	$(call expect_failure,pin_edge,$(PYTHON) scripts/pin_table.py $(NEGATIVE_DIR)/pin_edge.def \
+	    --output $(NEGATIVE_DIR)/pin_table.rst,port s_axis_tvalid touches south edge$(,) expected west)
 	@echo "negative: every check failed on its bad input"
