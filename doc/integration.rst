@@ -10,58 +10,249 @@ Licancabur-RPU integration notes
 1 Block
 =======
 
-``rpu`` is delivered as a flat hard block in ASAP7 with its GDS, LEF
-abstract, Liberty timing models of the slow and fast corners, gate-level
-netlist, SPEF and the constraints of both modes (``make views``). The
-block owns its metal up to M7 except every fifth M6 and M7 track, which is
-left free for the SoC's own routing. M8 and M9 carry the block's supply
-straps, which are also its supply pins (``VDD`` and ``VSS``).
+``rpu`` is delivered as a flat hard block in ASAP7 with one supply pair
+(``VDD``, ``VSS``). It owns M1 to M7 over its area except every fifth M6
+and M7 track, which is left open for the SoC's own routing. M8 and M9
+carry the block's supply straps, which are also its supply pins. The
+block is not signed off yet, and the README gives its status.
 
-2 Clocks and resets
+``make views`` writes the hand-off views listed in the table below into
+``build/handoff``.
+
+=================  ===========================  ==============================================
+View               File                         Content
+=================  ===========================  ==============================================
+Layout             ``rpu.gds``                  Block with the standard cells and SRAMs merged
+Abstract           ``rpu.lef``                  Outline, pins and obstructions
+Timing, slow       ``rpu_slow.lib``             SS, 0.63 V, 100 C, func mode
+Timing, fast       ``rpu_fast.lib``             FF, 0.77 V, 0 C, func mode
+Netlist            ``rpu.v``                    Gate-level netlist of the final layout
+Parasitics         ``rpu.spef``                 Extracted parasitics of the final layout
+Constraints        ``rpu.sdc``                  Both modes, chosen by ``RPU_MODE`` (func, shift)
+=================  ===========================  ==============================================
+
+The abstract must leave the reserved tracks open. The abstract of the R07
+layout was written by the router's stock abstract command and covers each
+of M1 to M9 with one obstruction over the whole die, the reserved tracks
+included, so a router that reads it will not use them.
+
+The tables of sections 2 and 6 are generated from the final DEF by
+``scripts/pin_table.py``, which fails when a port is missing, unplaced or
+on the wrong edge, when a supply pin lies off M8 and M9, when the reserved
+tracks break their pattern, or when a scan chain cannot be traced. They
+were last generated from the DEF of run R07.
+
+2 Pins
+======
+
+2.1 Signal pins
+---------------
+
+The input stream enters at the west edge and the output stream leaves at
+the east edge, both centred on the die's mid-height. Clocks, resets and
+scan pins are on the south edge. Every signal pin sits on the die
+boundary, on M4 at the west and east edges and on M5 at the south edge,
+and the stream pins are spaced 0.864 um apart. Each clock pin is moved after the first global placement to
+the centre of its domain's registers, and each ``scan_in`` and
+``scan_out`` pin to the ends of its chain, so these positions follow the
+placement of each layout.
+
+.. include:: pin_table.rst
+   :start-after: .. signal-pins
+   :end-before: .. supply-pins
+
+2.2 Supply pins
+---------------
+
+``VDD`` and ``VSS`` alternate in straps on M8 (west to east) and M9 (south
+to north), and every strap is part of the pin. The SoC's grid connects to
+these straps. The static IR drop of section 3 was analysed with each net
+fed at its M9 straps.
+
+.. include:: pin_table.rst
+   :start-after: .. supply-pins
+   :end-before: .. reserved-tracks
+
+2.3 Reserved tracks
+-------------------
+
+M6 is routed horizontally and M7 vertically. Numbering the tracks of each
+layer 1, 2, 3 and on from the die origin, every fifth track is reserved for
+the SoC over the whole die. The origin and pitch come from the kit's track
+definitions and are derived at build time (``scripts/derive_rules.tcl``),
+so they follow the kit rather than a typed value. Each reserved track
+carries a routing blockage of one wire width in the layout, and the power
+grid's via stacks from M5 to M8 are placed between the reserved tracks.
+The rule report found no block shape on a reserved track in the R07
+layout.
+
+.. include:: pin_table.rst
+   :start-after: .. reserved-tracks
+   :end-before: .. scan-chains
+
+3 Power
+=======
+
+The static IR drop is limited to 2% of the supply on each rail, at the
+power of the bench's workload run, with each SRAM counted at 3 mW because
+its power view is an estimate. The block is flat and is the only level of
+its hierarchy, so it holds the whole 2% on each rail, measured from its
+own M9 straps. The SoC's drop up to those straps is outside this budget.
+
+The table below gives the figures of the last whole sign-off run (R06).
+Sign-off computes the power at the typical corner, and the percentage is
+of its 0.7 V supply. The IR check was not repeated on the R07 layout.
+
+==============================  =================  =====
+Figure                          Value              Run
+==============================  =================  =====
+Workload power                  74.3 mW            R06
+IR drop, VDD                    8.28 mV (1.18%)    R06
+IR drop, VSS                    8.10 mV (1.16%)    R06
+==============================  =================  =====
+
+4 Clocks and resets
 ===================
 
-The two clocks are asynchronous and enter on the south edge. The table
-below gives what the SoC must supply.
+4.1 Clocks
+----------
 
-============  ========  ================================================================
-Pin           Period    Requirement
-============  ========  ================================================================
-clk_core      943 ps    Free running during and after reset; 100 MHz in scan shift
-clk_pix       2,500 ps  Free running during and after reset; 100 MHz in scan shift
-rst_core_n    async     Low for at least 4 clk_core cycles, both clocks running at release
-rst_pix_n     async     Low for at least 4 clk_pix cycles, both clocks running at release
-============  ========  ================================================================
+The two clocks are asynchronous to each other and enter on the south edge.
+The block was closed with the periods and uncertainties in the table
+below, so the jitter and margin that the SoC's clocks bring must fit in
+the uncertainty. Both clocks must run freely during and after a reset.
 
-The resets are asserted asynchronously and released inside the block
-through two-stage synchronizers, so the SoC needs no reset
-synchronization of its own. The outcome of each reset alone is given in
-the interface specification, section 4.
+============  =============  ============  ===========  ==========
+Clock         func period    shift period  Setup unc.   Hold unc.
+============  =============  ============  ===========  ==========
+``clk_core``  943 ps         10 ns         28 ps        8 ps
+``clk_pix``   2,500 ps       10 ns         75 ps        8 ps
+============  =============  ============  ===========  ==========
 
-3 Port timing
+The clk_core skew inside the block is held to 80 ps. The clock trees are
+the block's own, and the port budgets of section 5 are counted from the
+mean clock arrival at the block's registers, which the table below gives
+as the sign-off command measured it on the R07 layout.
+
+============  ==========  ==========  ==========
+Clock         SS          TT          FF
+============  ==========  ==========  ==========
+``clk_core``  305.8 ps    218.2 ps    168.9 ps
+``clk_pix``   153.1 ps    111.7 ps    87.7 ps
+============  ==========  ==========  ==========
+
+4.2 Resets
+----------
+
+``rst_core_n`` and ``rst_pix_n`` are active low and asynchronous. Each is
+asserted at once inside the block and released through a two-stage
+synchronizer of its own clock, and a second synchronizer of the other
+clock empties the other side of the input FIFO. The SoC therefore needs
+no reset synchronizer of its own. Each reset must be held low for at
+least 4 cycles of its own clock with that clock running, and both clocks
+must run while either reset is released.
+
+A reset port reaches its synchronizers and the two handshake flops
+within a bound of one clk_core period (943 ps) and has no hold check.
+
+The table below sums up what a reset of one domain alone does. The
+interface specification, section 4, gives the full rules, with the cycle
+counts and the outcome of both resets together.
+
+==============  ================================================================
+Reset           Outcome
+==============  ================================================================
+``rst_pix_n``   ``s_axis_tready`` falls at once and the input FIFO is emptied.
+                A frame whose beats the ingest has begun to read, and whose
+                last pixel beat it has not yet read, is dropped and reported
+                in the next leading packet. Frames that the core has read are
+                processed and sent unchanged.
+``rst_core_n``  ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. All
+                processing, the frame roles and the status are cleared, and
+                the input FIFO is emptied. After the release the output stays
+                idle until the next leading packet, and the next complete
+                frame has no template.
+==============  ================================================================
+
+5 Port timing
 =============
 
 The budgets that the block was closed to are listed below. Input and
-output delays count from the mean arrival of the block's own clock at the
-port registers, as the block's Liberty model reports.
+output delays count from the mean clock arrival of section 4.1, so the
+neighbour's clock must reach the neighbour's registers at that time for
+the budgets to hold. Every input is driven by a BUFx2_ASAP7_75t_L in
+analysis.
 
-===================  ========  ============  ==================================
-Ports                Clock     Budget        Neighbour
-===================  ========  ============  ==================================
-``s_axis_*``         clk_pix   1,000 ps      Pyramid stage, adjacent, west
-``m_axis_*``         clk_core  470 ps        Obstacle detector, distant, east
-``scan_*``           either    2,000 ps      Test controller, shift mode only
-===================  ========  ============  ==================================
+==========================  ========  ===========  =========  ====================================
+Ports                       Clock     Budget       Load       Neighbour
+==========================  ========  ===========  =========  ====================================
+``s_axis_*`` inputs         clk_pix   1,000 ps     input      Pyramid stage, adjacent, west
+``s_axis_tready``           clk_pix   1,000 ps     4 fF       Pyramid stage, adjacent, west
+``m_axis_tready``           clk_core  470 ps       input      Obstacle detector, distant, east
+``m_axis_*`` outputs        clk_core  470 ps       10 fF      Obstacle detector, distant, east
+``scan_*``, func mode       (a)       200 ps       4 fF       Idle in functional operation
+``scan_*``, shift mode      (a)       2,000 ps     4 fF       Test controller
+==========================  ========  ===========  =========  ====================================
 
-``m_axis_tready`` reaches the output load enable through one gate, so its
-path is combinational to that register and not to any output. All other
-inputs go straight to a register and all outputs come straight from one.
+(a) clk_pix for chain 0 and clk_core for chains 1 to 7. In the shift mode
+the stream ports have a budget of 2,000 ps as well, and ``scan_en`` has
+its 2,000 ps on both clocks.
 
-4 Test
+Each budget is the largest delay outside the block, and the least is 0.
+Every port has a buffer at its pin. No path runs from an input to an
+output inside the block, and the interface specification, section 1,
+gives the logic between each port and its register.
+
+The Liberty views model the block at its pins. Their arcs are referred
+to the clock pins, so they include the insertion delay of the block's
+clock trees. They are written in the func mode with the content below:
+
+* setup and hold arcs of every ``s_axis_*`` input to clk_pix, of
+  ``m_axis_tready`` to clk_core, and of each ``scan_in`` pin to its
+  chain's clock
+* clock-to-output arcs of ``s_axis_tready`` from clk_pix, of every
+  ``m_axis_*`` output from clk_core, and of each ``scan_out`` pin from
+  its chain's clock
+* setup arcs of both reset ports to both clocks, from their one-period
+  bound
+* the minimum period and pulse width of each clock, the capacitance and
+  maximum transition of every pin, and the maximum capacitance of every
+  output
+
+``scan_en`` and ``scan_mode`` have no arcs, because the func mode holds
+them at 0, and the shift mode is in no view.
+
+6 Test
 ======
 
-Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chain 0
-holds the clk_pix flops and chains 1 to 7 the clk_core flops. The scan
-flops of ASAP7 have only an inverting output, so a chain inverts the data
-once per flop. ``scan_mode`` high bypasses the reset synchronizers and
-holds the clock gates open through their test enables while ``scan_en`` is
-high. In functional operation both must be held low.
+Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``, each on
+one clock. Chain 0 holds the clk_pix flops and chains 1 to 7 the clk_core
+flops in strips from west to east, so no chain needs a lockup latch. The
+ten flops outside the chains are the two stages of the four reset
+synchronizers and the ``s_axis_tready`` and ``m_axis_tvalid`` flops,
+which the reset ports clear at once.
+
+The scan flop of the library has only an inverting output (QN), so every
+scan flop inverts the bit that it shifts on, and repair buffering has
+also put inverters on some scan paths. The polarity of each flop against
+``scan_in`` therefore follows from the netlist. Over each whole chain
+the inversions come to an even number in the R07 layout.
+
+.. include:: pin_table.rst
+   :start-after: .. scan-chains
+   :end-before: .. end-of-tables
+
+The test controller uses the chains as follows:
+
+1. ``scan_mode`` is held high for the whole test. It bypasses the reset
+   synchronizers, so the reset ports reach the flops directly, and both
+   resets are held high while the chains shift and capture.
+2. With ``scan_en`` high the chains shift on both clocks at 100 MHz,
+   rising together as the shift mode times them. The clock gates are held
+   open through their test enables while ``scan_en`` is high.
+3. With ``scan_en`` low the flops capture, and each clock gate follows its
+   functional enable.
+
+In functional operation ``scan_mode`` and ``scan_en`` must be held low.
+The scan shift simulation (``make check-scan``) flushed 64 bits through
+every chain of the R06 layout and passed.

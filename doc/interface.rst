@@ -3,9 +3,9 @@
    interface.rst  Ports, packets, resets and ordering of rpu
    -------------------------------------------------------------------
 
-=====================================
+======================================
 Licancabur-RPU interface specification
-=====================================
+======================================
 
 1 Ports
 =======
@@ -40,8 +40,9 @@ Port                      Dir   Width  Clock     Edge   Function
 
 The input beat is written into the FIFO storage at the clk_pix edge that
 accepts it, so ``s_axis_tdata``, ``s_axis_tlast`` and ``s_axis_tuser`` go
-straight to the storage registers and ``s_axis_tvalid`` reaches the write
-enable and the write pointer through one gate. Every other input port goes
+straight to the storage registers. ``s_axis_tvalid`` reaches the write
+enable through one gate and the write pointer through its incrementer and
+Gray encoding. Every other input port goes
 straight to a register, and every output port comes straight from a
 register. ``m_axis_tready`` drives the load enable of the output registers
 through one gate, because an AXI4-Stream beat must advance in the cycle of
@@ -88,6 +89,13 @@ Word   Bits    Field            Format       Meaning
 =====  ======  ===============  ===========  ====================================================
 
 Bits 31:24 of words 2 to 9 are ignored. The element h33 is 1.
+``roi_width`` and ``roi_height`` are checked in all 16 bits.
+
+The fields are written into the ingest's own registers as the packet is
+parsed, and copied into the working configuration when the processing of
+the frame starts (section 6). A configuration packet therefore never
+changes the frame that is being processed, whether it is well formed or
+not.
 
 The homography maps normalized template coordinates to normalized
 coordinates of the current frame. Both are measured from the centre of the
@@ -138,7 +146,9 @@ input FIFO (16 beats) is full. The FIFO fills when the ingest has no free
 frame set to write: the two frame sets both hold frames that the current
 processing reads, so the pixels of frame N+1 wait until the last SRAM
 read of frame N's final pass. The configuration packet of frame N+1 is
-parsed during frame N's processing.
+parsed during frame N's processing. The FIFO also fills while a complete
+frame waits for its processing to start, because the ingest then reads no
+beat at all, configuration beats included.
 
 3 Output stream
 ===============
@@ -159,7 +169,7 @@ Beat  Bits     Field               Meaning
 0     3        ``update_sat``      A homography element saturated at an update in this frame
 0     4        ``solve_floor``     A pivot of some solve was raised to the diagonal load floor
 0     15:5     reserved            0
-0     31:16    ``sequence``        Leading packets sent since the core reset, modulo 65,536
+0     31:16    ``sequence``        Leading packets sent before this one since the core reset, modulo 65,536
 0     43:32    reserved            0
 0     63:44    ``solve_cycles``    clk_core cycles from the read of the last pixel beat to beat 0
 1     31:0     ``h11``             Solved homography, Q3.20 sign-extended to 32 bits
@@ -181,6 +191,22 @@ such a frame the homography fields carry the prediction as received,
 cover the eight solving passes of the frame, and bit 1 covers the time
 since the last leading packet was sent.
 
+The status bits are held in registers that the leading packet samples when
+it is sent. The table below gives when each is set and cleared. A core
+reset clears all of them.
+
+==================  =================================================  ==================================================
+Bit                 Set                                                Cleared
+==================  =================================================  ==================================================
+``no_template``     Taken from the frame when its processing starts    Taken afresh for every frame
+``dropped``         When a frame is dropped (sections 2.4 and 4.1)     When beat 0 of a leading packet enters the output
+                                                                       FIFO, which then carries the bit
+``jacobian_sat``    When a Jacobian term of a valid pixel saturates    When the next frame's prediction is loaded
+                    in a solving pass
+``update_sat``      When an element saturates at an update             When the next frame's prediction is loaded
+``solve_floor``     When a pivot is raised to the floor                When the next frame's prediction is loaded
+==================  =================================================  ==================================================
+
 3.2 Height packet
 -----------------
 
@@ -199,7 +225,9 @@ expansion itself.
 ----------------
 
 While ``m_axis_tready`` is low the output holds ``m_axis_tvalid`` and
-``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` stable. The final
+``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` stable. While
+``m_axis_tvalid`` is low, ``m_axis_tuser`` and ``m_axis_tlast`` are low and
+``m_axis_tdata`` is undefined. The final
 pass stops issuing pixels while the output FIFO has too little room, and no
 height is lost or repeated. Backpressure during the leading packet delays
 the final pass. The eight solving passes are not affected.
@@ -234,13 +262,21 @@ First beat after release            Accepted on the first edge at which ``s_axis
 When                                Outcome
 ==================================  ================================================================
 ``rst_core_n`` falls                ``m_axis_tvalid`` and ``s_axis_tready`` fall at once, no beat moves on either port
-While low                           Every core register is reset, both frame roles and all status are cleared, the FIFO is emptied on both sides
+While low                           Every core control register is reset, both frame roles and all status are cleared, the FIFO is emptied on both sides
 ``rst_core_n`` rises                ``m_axis_tvalid`` stays low until the next leading packet; ``s_axis_tready`` rises within 3 clk_core cycles plus 3 clk_pix cycles of the release
 First beat after release            The ingest discards beats with ``s_axis_tuser`` low, and the next complete frame has no template
 ==================================  ================================================================
 
 The SRAM contents survive a reset but are never read before they are
 written again, because the first frame after a reset has no template.
+
+4.3 Both resets
+---------------
+
+When both resets are low at once, the outcome is that of the core reset
+alone, and no ``dropped`` bit is left for the next leading packet.
+``s_axis_tready`` rises as section 4.1 or 4.2 gives for the later of the
+two releases.
 
 5 Latency and throughput
 ========================
@@ -269,9 +305,13 @@ resource.
 Requests                                           Outcome
 =================================================  ===================================================================
 Ingest write and pass read on one frame set        Never at once: the ingest writes only the set that no processing reads
+Current-frame reads and template read of a pixel   Go to different frame sets, so every macro sees at most one access a cycle
 Even and odd column word writes of one beat        Go to different banks and may share a cycle
+Complete frame waiting and the next packets        The ingest reads no beat until the waiting frame's processing starts, and the beats wait in the input FIFO
 Configuration of frame N+1 and heights of frame N  Frame N+1's configuration waits in the ingest's registers, and the working copy is loaded only after frame N's last height has left the parallax unit
 Next frame's start and output backpressure         The next frame's processing starts only after the current frame's last height has entered the output FIFO
 Reset and a transfer in the same cycle             The reset wins, and the transfer does not complete
 Leading packet and heights of one frame            The leading packet always precedes the height packet
+Drop and leading packet beat 0 in one cycle        The drop is reported in the next leading packet
+Status of frame N and the start of frame N+1       Frame N's leading packet samples its status before frame N+1's prediction is loaded, and that load clears bits 2 to 4
 =================================================  ===================================================================
