@@ -23,8 +23,17 @@ R04   r04_port_buffers_and_scan    ECO         +29.1 ps  0       +7.6 ps     2,7
 R05   r05_sram_clock_level         sign-off    +28.3 s   0       +5.5 s      2,749     0      23,314 um2
 R06   r06_scan_enable_slew         sign-off    +34.0 s   0       +7.6 s      2,740     0      23,302 um2
 R07   r07_scan_enable_kept         timing (b)  +7.2 ps   0       +5.9 ps     6,518     0      23,590 um2
+R08   r08_floorplan_routing        ECO         +0.6 ps   0       +7.7 ps     18        0      23,563 um2
+R09   r08_floorplan_routing        clock tree  --        --      --          645       --     --
+R10   r08_floorplan_routing        ECO         +17.6 ps  0       +4.2 ps     6         0      23,635 um2
+R11   r08_floorplan_routing        ECO         +1.3 ps   0       +5.9 ps     7         0      23,627 um2
+R12   r08_floorplan_routing        global      --        --      --          7,538     --     --
+                                   route (c)
+R13   r08_floorplan_routing        ECO         +2.4 ps   0       +6.5 ps     9         0      23,584 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
+(c) stopped. From R08 on the overflow is counted at the derived layer
+adjustments, and from R10 on in the new global route after repair.
 R01 has no wires or clock tree, and its WNS is that of the constraints
 alone. (b) R07 ran the sign-off command's timing groups only, which found
 every slack item met; its WNS is the flow's. The hold figure of R03 is the scan-shift mode's, which the flow did
