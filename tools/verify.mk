@@ -9,3 +9,4 @@
 export VERIFY_SIM_RTL     = $(SIM_RUN) -f {files} --top {top} --seed {seed} {args}
 export VERIFY_SIM_NETLIST = $(SIM_RUN) -nospecify -f {files} --top {top} --seed {seed} {args}
 export VERIFY_SIM_TIMEOUT = 3600
+export VERIFY_SIM_ACTIVITY = $(SIM_RUN) --timescale 1ns/1fs --threads $(THREADS) -nospecify -initreg random:1 -f {files} --top {top} --seed {seed} --activity {activity} --activity-from {start} -timeout {stop} {args}
