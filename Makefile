@@ -194,6 +194,34 @@ views: eco
 	cp $(BUILD)/7_eco/$(DESIGN).spef     $(HANDOFF)/$(DESIGN).spef
 	cp $(SDC)                              $(HANDOFF)/$(DESIGN).sdc
 
+# ---------------------------------------------------------------
+# Hand-off records
+# ---------------------------------------------------------------
+# Read-back of the views (the LEF and Liberty as a macro in an empty
+# top, the GDS against the LEF) and the workload power by group. Both
+# are records of the hand-off, run outside CI.
+READBACK := $(BUILD)/readback
+POWER    := $(BUILD)/power
+
+.PHONY: views-readback power-share
+
+views-readback: views
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+	VIEWS_DIR=$(HANDOFF) READBACK_DIR=$(READBACK) $(VIEWER) -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/views_readback.tcl > $(READBACK)/readback.log 2>&1 || { grep views_readback $(READBACK)/readback.log; exit 1; }
+	$(or $(PYTHON_EXE),python3) scripts/views_readback.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).gds \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt $(READBACK)/readback_gds.rpt
+	@cat $(READBACK)/readback.rpt $(READBACK)/readback_gds.rpt
+
+power-share: eco
+	python3 scripts/power_share.py $(BUILD)/7_eco/$(DESIGN).v $(POWER)
+	POWER_DEF=$(BUILD)/7_eco/$(DESIGN).def POWER_SPEF=$(BUILD)/7_eco/$(DESIGN).spef POWER_SAIF=$(POWER)/activity.saif \
+	  POWER_SCOPE=rpu_tb/dut REPORT=$(POWER)/power_share.rpt \
+	  $(VIEWER) -no_init -no_splash -exit -threads $(THREADS) scripts/power_share.tcl > $(POWER)/power.log 2>&1 \
+	  || { tail -n 5 $(POWER)/power.log; exit 1; }
+	@cat $(POWER)/power_share.rpt
+
 versions:
 	@$(TOOL_VERSIONS)
 

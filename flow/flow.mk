@@ -75,7 +75,7 @@ STAGE_ECO = $(BUILD)/7_eco/$(DESIGN).odb
 
 eco: $(STAGE_ECO)
 
-$(STAGE_ECO): $(STAGE_FINAL) $(call stamp,eco,$(BLOCK_DIR)/eco.tcl)
+$(STAGE_ECO): $(STAGE_FINAL) $(call stamp,eco,$(BLOCK_DIR)/eco.tcl $(FLOW_DIR)/lib/abstract.tcl)
 	$(call run_stage,7_eco,$(BLOCK_DIR)/eco.tcl,$<,$@)
 	$(call run_stage,7_eco_shift,$(BLOCK_DIR)/eco.tcl,$@,$@,RPU_MODE=shift)
 	$(call run_stage,7_eco_slow,$(FLOW_DIR)/lib/timing_view.tcl,$@,$@,VIEW_CORNER=slow)
@@ -83,6 +83,7 @@ $(STAGE_ECO): $(STAGE_FINAL) $(call stamp,eco,$(BLOCK_DIR)/eco.tcl)
 	$(GDS_MERGE) -rd def_file=$(BUILD)/7_eco/$(DESIGN).def -rd gds=$(BUILD)/7_eco/$(DESIGN).gds \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" \
 	  -rd cells="$(wildcard $(PLATFORM_DIR)/gds/*.gds)" -r $(FLOW_DIR)/lib/gds_merge.py > $(BUILD)/logs/7_eco_gds.log 2>&1
+	$(call run_stage,7_eco_abstract,$(FLOW_DIR)/lib/abstract.tcl,$(BUILD)/7_eco/$(DESIGN).def,$(BUILD)/7_eco/$(DESIGN).lef)
 
 # ---------------------------------------------------------------
 # Checks

@@ -1,0 +1,206 @@
+..
+   -------------------------------------------------------------------
+   views_readback.rst  Hand-off views of rpu and their read-back
+   -------------------------------------------------------------------
+
+==================================
+Hand-off views and their read-back
+==================================
+
+1 Run
+=====
+
+The hand-off views were made and read back once on a copy of the R07
+layout (ECO stage of the flow of commit dc93fed, DEF SHA-256 starting
+1e62e49a02661f15). This is a pre-closure layout: the rule report still
+lists the three clock-trunk wires of R07, and the views must be made
+and read again on the layout that closes them. The steps and the tools
+that ran them are given in the table below.
+
+==================================  ====================  =========================================
+Step                                Tool                  Result
+==================================  ====================  =========================================
+LEF abstract from the DEF           OpenROAD, router      Written, same file from both tools
+Liberty view, slow and fast         Router                Written, one corner per session
+LEF and Liberty in an empty top     OpenROAD              PASS, no mismatch
+GDS against the LEF                 KLayout               PASS, no mismatch
+Broken inputs (section 5)           OpenROAD, KLayout     Each one failed, as it must
+Workload activity of the netlist    Simulator             100 us of the workload run
+Workload power                      OpenROAD              See section 6
+==================================  ====================  =========================================
+
+2 LEF abstract
+==============
+
+The abstract is written by ``flow/lib/abstract.tcl`` from the layout's
+DEF and the rules file. It replaces the stock abstract, which covered
+every layer from M1 to M9 whole and so left no reserved track open. The
+macro is of class BLOCK with an outline of 293.760 x 146.880 um. The
+signal pins are taken from the layout, on the edges and layers listed
+below.
+
+==========  =====  =====  =================================================
+Edge        Layer  Pins   Ports
+==========  =====  =====  =================================================
+West        M4     36     ``s_axis_*``
+East        M4     68     ``m_axis_*``
+South       M5     22     ``clk_*``, ``rst_*``, ``scan_*``
+North       --     0
+==========  =====  =====  =================================================
+
+VDD and VSS are pins of 84 strap shapes on M8 and M9 (28 M8 and 14 M9
+straps each). Every layer from M1 to M7 is obstructed over the whole
+block, less a notch of one spacing around each pin on its layer and less
+one open slot per reserved track. A slot spans the track and one least
+spacing on each side, up to the edge of a least-width wire on the
+neighbouring track (0.048 um each side of the track centre on M6 and
+M7). The obstructions state the least width as their design-rule width,
+so a chip router keeps only the least spacing from them. The slots are
+counted in the table below.
+
+=====  ======================  ===============================
+Layer  Obstruction rectangles  Open reserved tracks
+=====  ======================  ===============================
+M1     1                       --
+M2     1                       --
+M3     1                       --
+M4     137                     --
+M5     24                      --
+M6     459                     459 of 459 (y = 0.272 + 0.32 k)
+M7     918                     918 of 918 (x = 0.272 + 0.32 k)
+=====  ======================  ===============================
+
+The script checked 204,204 M6 and M7 shapes of the block (wires, via
+pads and supply vias) against the slots, with the spacing that each
+shape's own width asks for, and found none too close. It also found the
+floorplan's blockage on every reserved track. The tracks are counted
+from the block's origin, so the block must be placed on a multiple of
+0.32 um in x and y for them to meet the chip's own reserved tracks. The
+abstract states no SYMMETRY, because a mirrored block would move them.
+
+3 Liberty views
+===============
+
+``flow/lib/timing_view.tcl`` writes one view per corner, each in a
+session of its own. It then walks the timing graph for arcs that an SRAM
+can set: a port whose fan-out reaches an SRAM pin, an output whose
+fan-in starts at one, and a clock whose worst path passes through one.
+None was found at either corner, and the header of each view says so.
+Every port is registered at the boundary, and the worst clk_core path
+at the slow corner (+8.1 ps, solver to warp generator) does not touch an
+SRAM. The worst path that starts at an SRAM read has +364.3 ps at the
+same corner. Apart
+from that header, both views are the same as the flow's own. The views
+hold the figures below.
+
+======  =====  ===========  ====  =====  ====  ===============  ===================
+Corner  Cells  Signal pins  Arcs  Setup  Hold  Clock to output  Clock (tree, check)
+======  =====  ===========  ====  =====  ====  ===============  ===================
+Slow    1      126          252   48     44    152              8
+Fast    1      126          252   48     44    152              8
+======  =====  ===========  ====  =====  ====  ===============  ===================
+
+The router warns that its model leaves out path exceptions with
+``-through`` or ``-to``, so the model may be tighter than the block.
+OpenSTA's ``report_lib_cell`` crashes on both views (in OpenROAD and in
+sta) at the clock-tree-path arcs, which have no related pin. The same
+view without those four arcs reports in full, so the read-back lists the
+arcs with its own loop instead.
+
+4 Read-back
+===========
+
+``scripts/views_readback.tcl`` reads the technology LEF, the abstract
+and both views as two corners, and checks the outline class, the pin
+edges and layers, the supply pins, the obstruction layers and the open
+tracks. It compares the pins of the LEF with those of each view. A
+Verilog top then instantiates the block as its only cell, in a die of
+328.320 x 181.440 um with the block at (17.280, 17.280), a grid common
+to the rows, the sites and the reserved-track pitch. ``check_placement``
+found no violation. With both clocks propagated and zero external delay
+the boundary paths gave the figures below.
+
+======  =====  =========  ==========
+Corner  Check  Endpoints  Worst slack
+======  =====  =========  ==========
+Slow    Setup  104        +407.9 ps
+Slow    Hold   104        -216.4 ps
+Fast    Setup  104        +667.0 ps
+Fast    Hold   104        -129.3 ps
+======  =====  =========  ==========
+
+The hold misses are at the inputs (worst at ``m_axis_tready``, and down
+to -82.0 ps on ``s_axis_tdata`` at the slow corner), with no delay
+outside the block and no chip clock tree. They show the block's own
+clock insertion delay and are no failure of the views. The block's port
+budgets count from the mean clock arrival at its registers, so the chip
+must balance its clocks to the block's insertion delay.
+
+``scripts/views_readback.py`` reads the GDS with KLayout and the LEF as
+text. The top cell is ``rpu`` and its bounding box and die-area shape are
+both (0, 0) to (293.760, 146.880) um, the LEF size. All 210 LEF pin
+shapes (M4, M5, M8 and M9) have an equal pin shape in the GDS, and the
+130 labels name the 128 pins, each one lying on a shape of its own pin.
+
+5 Broken inputs
+===============
+
+Each script was run once on a broken input and failed with the message
+below, with exit 1 for a mismatch and exit 2 where it could not report.
+
+===========================================  ====================================================================
+Broken input                                 Message
+===========================================  ====================================================================
+Rules without the M7 tracks                  ``abstract: the rules reserve no M7 tracks``
+DEF without the VDD pin                      ``abstract: pin VDD has no shape``
+DEF with an M6 strap on a reserved track     ``abstract: 1 shapes too close to a reserved track for it to stay open``
+LEF with ``s_axis_tvalid`` 2.16 um north     ``GDS label s_axis_tvalid at (0.042, 85.980) on M4 lies on no shape``
+LEF with an obstruction on an M7 track       ``reserved M7 track at 146.192 is covered by an obstruction``
+SAIF read under a scope it does not hold     ``power_share: cannot report: no nets under rpu_tb/dut_missing ...`` (2)
+SAIF with the clock net alone                ``power_share: cannot report: activity on 2 of 328144 pins, under 95%`` (2)
+===========================================  ====================================================================
+
+6 Workload power
+================
+
+The activity comes from the bench's workload run on the layout's own
+netlist, simulated with the kit's cell models and the project's SRAM
+model, with clk_core at 943 ps and registers started from random values
+(``scripts/power_share.py``). The window is 30 to 130 us of the run,
+which lies in the solving passes of the first frame with a template. The
+whole run was not recorded, because it takes too long at gate level.
+Of the 84,422 nets, 1,728 stayed unknown through the window and did not
+toggle, among them the outputs of the parallax unit's registers, which
+are not loaded in a solving pass. ``scripts/power_share.tcl`` reads the
+DEF and SPEF at the typical corner, sets each net's toggle density and
+duty on its pins, and reports the power by group. Activity reached
+328,126 of 328,144 pins. The result is given in the table below, beside
+the sign-off figures of R06, which cover the whole workload run on an
+earlier layout.
+
+=============================  =========  ======  ==============
+Group                          This run   Share   R06 sign-off
+=============================  =========  ======  ==============
+Clock network                  5.64 mW    10.6%   5.34 mW
+SRAMs (8, estimate)            23.90 mW   44.9%   47.89 mW
+Logic (registers and gates)    23.70 mW   44.5%   21.09 mW
+Total                          53.24 mW   100%    74.32 mW
+=============================  =========  ======  ==============
+
+The clock network is the clock-tree buffers and clock gates, and the
+clock pins of the registers count as logic. The SRAM figure is an
+estimate, because the SRAM has a typical view only. Its Liberty gives
+2.99 mW per SRAM, which matches the 3 mW per SRAM of the IR budget
+(24.00 mW, total 53.34 mW). The sign-off command adds its 3 mW per SRAM
+to the Liberty figure, so its SRAM share is twice this one. The logic
+figure is 12% above R06's, since the window holds solving passes only,
+without the idle input and output phases of the whole run.
+
+7 Not run
+=========
+
+* The abstract was not tried in a chip-level route across the block, so
+  the open slots are shown by the shape check and the read-back alone.
+* The views were not made on the post-closure layout.
+* The SRAM estimate of the timing views covers port arcs and each
+  clock's worst path. Pulse-width arcs were not traced.
