@@ -28,7 +28,7 @@ define run_stage
 	  { grep -E "FLOW-ERROR|Error" $(BUILD)/logs/$(1).log | tail -5; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; }
 endef
 
-.PHONY: rules floorplan place cts route final eco ci-place check-floorplan rule-report pictures check-negative layout-picture
+.PHONY: rules floorplan place cts route final eco ci-place check-floorplan rule-report handoff-rule-report pictures check-negative layout-picture
 
 # ---------------------------------------------------------------
 # Manufacturability rules
@@ -94,12 +94,17 @@ check-floorplan:
 	STAGE_DEF=$(BUILD)/2_floorplan/$(DESIGN).def $(PNR_RUN) scripts/check_floorplan.tcl
 	STAGE_DEF=$(BUILD)/3_place/$(DESIGN).def $(PNR_RUN) scripts/check_floorplan.tcl
 
-RULE_REPORT_DEF ?= $(BUILD)/7_eco/$(DESIGN).def
+RULE_REPORT_DEF    ?= $(BUILD)/7_eco/$(DESIGN).def
+RULE_REPORT_SOURCE ?= layout built from commit $(shell git rev-parse --short HEAD 2>/dev/null)
 
 rule-report:
 	@mkdir -p $(BUILD)/reports/7_eco
-	STAGE_DEF=$(RULE_REPORT_DEF) REPORT=$(BUILD)/reports/7_eco/rule_report.rpt \
+	STAGE_DEF=$(RULE_REPORT_DEF) REPORT=$(BUILD)/reports/7_eco/rule_report.rpt RULE_REPORT_SOURCE="$(RULE_REPORT_SOURCE)" \
 	  $(PNR_RUN) scripts/rule_report.tcl
+
+# The hand-off copy of the rule report
+handoff-rule-report: rule-report
+	cp $(BUILD)/reports/7_eco/rule_report.rpt doc/rule_report.txt
 
 # ---------------------------------------------------------------
 # Negative tests of the own checks
