@@ -121,6 +121,7 @@ $(SYNTH_NETLIST): $(call stamp,synth,design.json $(RTL_FILES) $(SDC) tools/synth
 
 # Scan shift, four-state reset and target checks beside sign-off
 -include tools/verify.mk
+-include tools/proofs.mk
 -include scripts/checks.mk
 
 # ---------------------------------------------------------------

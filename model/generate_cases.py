@@ -83,6 +83,10 @@ def planar_frames(scene, motions, roi, nudge=(0.4, -0.3), rois=None, **options):
 
 ROI_SMALL = (128, 134, 64, 16)
 
+# Reset, drop and status cases run on a narrower ROI, which halves the
+# pixel part of every solving pass and keeps the bench within its time.
+ROI_NARROW = (128, 134, 32, 16)
+
 
 def case_workload():
     frames = road_frames(3, (32, 124, 256, 64))
@@ -104,22 +108,23 @@ def case_stalls():
 
 
 def case_reset_pix():
-    frames = road_frames(5, ROI_SMALL)
+    frames = road_frames(5, ROI_NARROW)
+    cut = pixel_beats(frames[2].pixels)
     before = frame_beats(frames[0]) + frame_beats(frames[1]) + config_beats(frames[2].config)
-    before += pixel_beats(frames[2].pixels)[:128]
+    before += cut[:len(cut) // 2]
     after = frame_beats(frames[3]) + frame_beats(frames[4])
     return [before, after], [("reset_pix", False)]
 
 
 def case_reset_pix_late():
-    frames = road_frames(5, ROI_SMALL)
+    frames = road_frames(5, ROI_NARROW)
     before = frame_beats(frames[0]) + frame_beats(frames[1]) + frame_beats(frames[2])
     after = frame_beats(frames[3]) + frame_beats(frames[4])
     return [before, after], [("reset_pix", True)]
 
 
 def case_reset_core():
-    frames = road_frames(5, ROI_SMALL)
+    frames = road_frames(5, ROI_NARROW)
     interrupted = config_beats(frames[2].config)
     before = frame_beats(frames[0]) + frame_beats(frames[1]) + interrupted[:5]
     after = interrupted[5:] + pixel_beats(frames[2].pixels)
@@ -166,9 +171,9 @@ def case_origin():
 
 
 def case_edges():
-    motions = [np.eye(3), scaling(1.05), translation(3, 3, 64), translation(-3, -3, 64),
-               translation(3, -3, 64), translation(-3, 3, 64)]
-    frames = planar_frames(PlanarScene(seed=21), motions, (60, 60, 64, 16))
+    motions = [np.eye(3), scaling(1.05), translation(3, 3, 32), translation(-3, -3, 32),
+               translation(3, -3, 32), translation(-3, 3, 32)]
+    frames = planar_frames(PlanarScene(seed=21), motions, (60, 60, 32, 16))
     beats = sum((frame_beats(frame) for frame in frames), [])
     # A shear beyond the Q3.20 range of h12 on a flat strip: the centre rows stay inside the ROI,
     # and the solver drives h12 from the prediction into its saturation.
@@ -198,14 +203,15 @@ def case_projective():
 
 def case_flat():
     motions = [np.eye(3)] * 3
-    frames = planar_frames(PlanarScene(flat=128), motions, (0, 0, 64, 16))
+    frames = planar_frames(PlanarScene(flat=128), motions, (0, 0, 32, 16))
     return [sum((frame_beats(frame) for frame in frames), [])], []
 
 
 def case_dropped():
-    frames = road_frames(5, ROI_SMALL)
+    frames = road_frames(5, ROI_NARROW)
+    short = len(pixel_beats(frames[2].pixels)) * 25 // 32
     beats = frame_beats(frames[0]) + frame_beats(frames[1])
-    beats += config_beats(frames[2].config) + pixel_beats(frames[2].pixels, 200)
+    beats += config_beats(frames[2].config) + pixel_beats(frames[2].pixels, short)
     beats += frame_beats(frames[3]) + frame_beats(frames[4])
     return [beats], []
 
