@@ -70,7 +70,8 @@
       "+test=edges +seed=8",
       "+test=projective +seed=9",
       "+test=flat +seed=10",
-      "+test=dropped +seed=11"
+      "+test=dropped +seed=11",
+      "+test=reset_pix_queued +seed=12"
     ],
     "timescale": "1ns/1fs"
   },

@@ -123,6 +123,16 @@ def case_reset_pix_late():
     return [before, after], [("reset_pix", True)]
 
 
+def case_reset_pix_queued():
+    # Sizes alternate so that the first five frames have no template and
+    # fill the output with leading packets while tready is held low.
+    rois = [(128, 134, 32, 8), (128, 134, 32, 16)] * 2 + [(128, 134, 32, 8)] * 4
+    frames = road_frames(8, None, rois=rois)
+    before = sum((frame_beats(frame) for frame in frames[:6]), [])
+    after = frame_beats(frames[6]) + frame_beats(frames[7])
+    return [before, after], [("reset_pix", False)]
+
+
 def case_reset_core():
     frames = road_frames(5, ROI_NARROW)
     interrupted = config_beats(frames[2].config)
@@ -217,18 +227,19 @@ def case_dropped():
 
 
 CASES = {
-    "workload":       (case_workload, "Three 256 x 64 road frames with two obstacles"),
-    "stalls":         (case_stalls, "Four 64 x 16 road frames, FOE, camera height and threshold change"),
-    "reset_pix":      (case_reset_pix, "Pixel reset inside the third frame's pixel packet"),
-    "reset_pix_late": (case_reset_pix_late, "Pixel reset after the third frame's last pixel beat was read"),
-    "reset_core":     (case_reset_core, "Core reset inside the third frame's configuration packet"),
-    "malformed":      (case_malformed, "Bad lengths and sizes, misplaced packets, then good frames"),
-    "small":          (case_small, "32 x 8, 200 x 16 and 32 x 64 frames, size changes"),
-    "origin":         (case_origin, "ROI origin moves within 63 pixels, then by 64"),
-    "edges":          (case_edges, "Scale 1.05 and 3-pixel shifts push pixels off every edge"),
-    "projective":     (case_projective, "Strong h31 and h32 with checkerboard corners"),
-    "flat":           (case_flat, "Flat grey frames, no gradient"),
-    "dropped":        (case_dropped, "Frame dropped by a short pixel packet"),
+    "workload":         (case_workload, "Three 256 x 64 road frames with two obstacles"),
+    "stalls":           (case_stalls, "Four 64 x 16 road frames, FOE, camera height and threshold change"),
+    "reset_pix":        (case_reset_pix, "Pixel reset inside the third frame's pixel packet"),
+    "reset_pix_late":   (case_reset_pix_late, "Pixel reset after the third frame's last pixel beat was read"),
+    "reset_pix_queued": (case_reset_pix_queued, "Pixel reset while a complete frame and the next one's beats wait"),
+    "reset_core":       (case_reset_core, "Core reset inside the third frame's configuration packet"),
+    "malformed":        (case_malformed, "Bad lengths and sizes, misplaced packets, then good frames"),
+    "small":            (case_small, "32 x 8, 200 x 16 and 32 x 64 frames, size changes"),
+    "origin":           (case_origin, "ROI origin moves within 63 pixels, then by 64"),
+    "edges":            (case_edges, "Scale 1.05 and 3-pixel shifts push pixels off every edge"),
+    "projective":       (case_projective, "Strong h31 and h32 with checkerboard corners"),
+    "flat":             (case_flat, "Flat grey frames, no gradient"),
+    "dropped":          (case_dropped, "Frame dropped by a short pixel packet"),
 }
 
 # -------------------------------------------------------------------
@@ -311,7 +322,12 @@ segments. For ``reset_core`` that is a core reset, and segment 1 starts
 with the tail of a configuration packet, which is dropped as a short
 packet. For ``reset_pix`` it is a pixel reset before the ingest has read
 the third frame's last pixel beat, which drops that frame, and for
-``reset_pix_late`` a pixel reset after it. Sequence numbers continue
+``reset_pix_late`` a pixel reset after it. In ``reset_pix_queued`` the
+pixel reset comes while the fifth frame waits complete for its processing
+and the sixth frame's first beats wait in the input FIFO, so the sixth
+frame is dropped. The model gives the ``dropped`` bit to the next frame
+that it completes, and the testbench moves it to the first leading packet
+that enters the output FIFO after the reset. Sequence numbers continue
 across a pixel reset.
 
 The cases are listed in the table below, with the frames that reach the
@@ -344,7 +360,7 @@ def main():
             write_trace(pathlib.Path(arguments.trace) / f"{name}.trace.txt", frames)
         frames_text = ", ".join(describe(frames))
         rows.append((name, str(len(segments)), summary, frames_text))
-        print(f"{name:<15} {len(segments)} segment(s) {sum(map(len, segments)):6d} in "
+        print(f"{name:<17} {len(segments)} segment(s) {sum(map(len, segments)):6d} in "
               f"{sum(map(len, outputs)):6d} out  {time.time() - started:5.1f} s  {frames_text}")
 
     if set(arguments.cases) == set(CASES):

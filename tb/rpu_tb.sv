@@ -24,6 +24,8 @@ module rpu_tb;
   localparam int          CROSSING_HIGH  = 3;
   localparam int          ERROR_LIMIT    = 20;
   localparam int          TAIL_CYCLES    = 3000;
+  localparam int          INPUT_DEPTH    = 16;
+  localparam int          STALL_CYCLES   = 400;
   localparam real         DRIVE_DELAY    = 0.05;
 
   // ---------------------------------------------------------------
@@ -389,6 +391,7 @@ module rpu_tb;
   longint first_height_cycle = 0;
   int     frame_solve       = 0;
   int     frame_number      = -1;
+  logic [4:0] leading_status [$];
   bit     output_packet_start = 1'b1;
 
   // Figures
@@ -405,6 +408,7 @@ module rpu_tb;
     no_template = beat[0];
     solve_count = int'(beat[63:44]);
     frame_number = leading_packets;
+    leading_status.push_back(beat[4:0]);
     leading_packets++;
     frame_template = !no_template;
     frame_solve = solve_count;
@@ -1125,6 +1129,129 @@ module rpu_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Pixel reset with a complete frame waiting
+  // ---------------------------------------------------------------
+
+  // Position of beat 0 of leading packet 'number' in a stream
+  function automatic int leading_index(ref output_beat_t beats[$], input int number);
+    int count;
+    bit packet_start;
+    count = 0;
+    packet_start = 1'b1;
+    foreach (beats[i]) begin
+      if (packet_start && beats[i][65]) begin
+        if (count == number)
+          return i;
+        count++;
+      end
+      packet_start = beats[i][64];
+    end
+    return -1;
+  endfunction
+
+  task automatic run_reset_pix_queued();
+    input_beat_t  before_in   [$];
+    output_beat_t before_out  [$];
+    input_beat_t  after_in    [$];
+    output_beat_t after_out   [$];
+    output_beat_t marked      [$];
+    output_beat_t cleared     [$];
+    packet_t      pixel_packets [$];
+    int           waiting;
+    int           first_after;
+    int           position;
+    int           quiet;
+    int           last_index;
+    int           dropped_count;
+    int           dropped_at;
+    load_input("reset_pix_queued", 0, before_in);
+    load_output("reset_pix_queued", 0, before_out);
+    load_input("reset_pix_queued", 1, after_in);
+    load_output("reset_pix_queued", 1, after_out);
+    if (error_count > 0)
+      finish_run();
+
+    // Segment 0 ends with the frame to be dropped, after the waiting one
+    find_pixel_packets(before_in, pixel_packets);
+    waiting = pixel_packets.size() - 2;
+    first_after = count_leading_packets(before_out);
+    if (waiting < 2 || first_after != waiting + 1 || count_leading_packets(after_out) < 2) begin
+      fail("reset_pix_queued: case files do not hold the expected frames");
+      finish_run();
+    end
+    set_idle_limit(largest_roi(before_in));
+    set_idle_limit(largest_roi(after_in));
+
+    // The model sets dropped in the next frame that it completes. At the
+    // ports the bit goes to the first leading packet whose beat 0 enters
+    // the output FIFO after the reset. That is the waiting frame's, or the
+    // stalled frame's before it when none of its beats found room, which
+    // the ports do not show, so both streams are followed.
+    cleared = after_out;
+    cleared[0][1] = 1'b0;
+    clear_expected();
+    for (int c = 0; c < 2; c++) begin
+      marked = before_out;
+      position = leading_index(marked, waiting - c);
+      marked[position][1] = 1'b1;
+      append_expected(c, "reset_pix_queued.0.out", marked);
+      append_expected(c, "reset_pix_queued.1.out", cleared);
+    end
+
+    // Fill the output with leading packets and stall the input
+    ready_held = 1'b0;
+    m_axis_tready = 1'b0;
+    stimulus = before_in;
+    start_driver(0, stimulus.size() - 1);
+    quiet = 0;
+    last_index = drive_index;
+    while (drive_busy && quiet < STALL_CYCLES) begin
+      @(posedge clk_pix);
+      quiet = (drive_index == last_index) ? quiet + 1 : 0;
+      last_index = drive_index;
+    end
+    $display("%0.3f ns input stalled after %0d of %0d beats, frame %0d ends at beat %0d",
+             $realtime, drive_index, stimulus.size(), waiting, pixel_packets[waiting].last);
+
+    // A waiting frame leaves exactly the FIFO's depth of beats behind it
+    if (!drive_busy || s_axis_tready || drive_index != pixel_packets[waiting].last + 1 + INPUT_DEPTH) begin
+      fail($sformatf("reset_pix_queued: input stalled after %0d beats, not %0d with frame %0d waiting",
+                     drive_index, pixel_packets[waiting].last + 1 + INPUT_DEPTH, waiting));
+      finish_run();
+    end
+
+    wait_phase(0.0, PIX_PERIOD);
+    reset_pix_alone(int'(random_range(4, 10)), after_in);
+    repeat (int'(random_range(20, 200)))
+      @(posedge clk_core);
+    #(DRIVE_DELAY);
+    m_axis_tready = 1'b1;
+    wait_for_completion("reset_pix_queued");
+
+    // Status of every leading packet at the port
+    dropped_count = 0;
+    dropped_at = -1;
+    foreach (leading_status[i])
+      if (leading_status[i][1]) begin
+        dropped_count++;
+        dropped_at = i;
+      end
+    $display("reset_pix_queued: %0d leading packets, dropped in %0d of them, last at packet %0d",
+             leading_status.size(), dropped_count, dropped_at);
+    if (leading_status.size() != first_after + count_leading_packets(after_out))
+      fail($sformatf("reset_pix_queued: %0d leading packets, not %0d", leading_status.size(),
+                     first_after + count_leading_packets(after_out)));
+    else begin
+      if (dropped_count != 1 || (dropped_at != waiting && dropped_at != waiting - 1))
+        fail($sformatf("reset_pix_queued: dropped set in %0d leading packets, last at %0d, not once at %0d or %0d",
+                       dropped_count, dropped_at, waiting - 1, waiting));
+      if (!leading_status[first_after][0])
+        fail($sformatf("reset_pix_queued: leading packet %0d, the first complete frame after the drop, has a template",
+                       first_after));
+    end
+  endtask
+
+  // ---------------------------------------------------------------
   // Figures
   // ---------------------------------------------------------------
 
@@ -1185,6 +1312,7 @@ module rpu_tb;
       end
       "reset_core": run_reset_core();
       "reset_pix": run_reset_pix();
+      "reset_pix_queued": run_reset_pix_queued();
       "malformed", "small", "origin", "edges", "projective", "flat", "dropped": begin
         input_gaps = 1'b1;
         run_case(test_name);
