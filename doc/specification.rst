@@ -427,28 +427,73 @@ template.
 7 Floorplan
 ===========
 
+7.1 Outline
+-----------
+
 The outline is 2:1 with its long side west to east, in the direction of
 the data flow. The core is sized so that standard cells, taps and macros
-fill 52% of it after the first synthesis. The frozen netlist (66,481
-cells) gives a die of 293.76 x 146.88 um (43,147 um2) and a core of
-289.44 x 142.56 um (41,263 um2), filled to 51.6% at the start (run R06). The eight macros stand in one row along the north edge,
-unrotated (R0, and MY for the mirrored one), because their M4 power
-stripes and pins lose pin access and grid straps when turned. They form
-four facing pairs, the A and B bank of one parity with their pin edges
-across a channel of at least 14 um, since narrower rows get no taps. The
-pairs abut back to back. Read-data pins are at the south end of each
-macro, next to the logic, and address, clock and enables at the north
-end. The four ``rpu_bank_select`` instances are placed in the channels
-beside the read-data pins, with room for the hold buffers of the SRAM
-inputs.
+fill 52% of it after synthesis, with a margin of 2.16 um (eight rows) to
+the die edge. The die is snapped to 2.16 um in y, for whole rows and M4
+pin tracks, and to 0.432 um in x, for whole sites and M5 tracks. The
+netlist at 11 lanes (66,705 cells) gives a die of 293.76 x 146.88 um
+(43,147 um2) and a core of 289.44 x 142.56 um (41,263 um2), filled to
+51.6% at the start.
 
-Below the macro row, from west to east, lie the input FIFO and ingest at
-the west pins, the warp generator, the sampler and the Jacobian stage.
-The accumulator lanes form a linear array along the south strip toward
-the east, fed by one registered operand bus from the Jacobian stage and
-drained at its east end into the solver, so the weighted Jacobian bundle
-flows in one direction. The parallax unit and the output sit at the east
-edge, mid-height. The pins are placed by edge as the table below gives.
+7.2 Macro row and channels
+--------------------------
+
+The eight macros (16.72 x 84.0 um each) stand in one row along the north
+edge, unrotated (R0, and MY for the mirrored one), because their M4 power
+stripes and pins lose pin access and grid straps when turned. The row's
+foot lies on the 2.16 um grid at y = 60.48 um, so its top (144.48 um)
+stays inside the core. They form four facing pairs, the A and B bank of
+one parity with their pin edges across a channel. The channel is 14.04 um
+wide, because rows narrower than 14 um beside a macro get no taps, and
+14.04 um keeps the pins of both macros on M5 tracks. The pairs abut back
+to back, 0.088 um apart, the least gap that keeps the tracks and the
+spacing of the macros' M4 obstructions. The row is then
+190.18 um long (eight macros, four channels and three gaps) and runs from x = 51.75
+to 241.94 um. Read-data pins are at the south end of each macro, next to
+the logic, and address, clock and enables at the north end. The four
+``rpu_bank_select`` instances are placed in the channels beside the
+read-data pins, with room for the hold buffers of the SRAM inputs.
+
+7.3 Unit placement
+------------------
+
+The units' registers are held in regions, and their logic is placed
+freely around them. Each region box is shrunk about the centre of its zone
+until the registers, with their padding, fill 45% of it. The table below
+gives the zones, from west to east.
+
+=================================  ================================================
+Units                              Zone
+=================================  ================================================
+Warp generator                     South-west corner, under the input FIFO
+Input FIFO and ingest              West strip, centred on the input pins
+Accumulator lanes 0 to 10          Band under the macro row, south half, one
+                                   17.5 um column each from x = 51.75 to 243.9 um
+Sampler and Jacobian stage         Band under the macro row, north half
+Solver                             East strip, south half
+Parallax unit and output           East strip, north half
+Bank selects                       Each channel, beside the read-data pins
+=================================  ================================================
+
+The accumulator lanes form a linear array along the south edge, fed by
+one registered operand bus from the Jacobian stage above them and drained
+at the east end into the solver. The lanes take the whole length of the
+macro row because each lane's logic needs about that width: with 14 um
+columns and the warp between them and the west strip, their logic spread
+up to 70 um west of their registers and overflowed the horizontal layers
+there (run R07, runs record R08). The warp then lies 240 um from the
+solver, whose homography registers feed the warp's accumulators in one
+cycle; that path is the worst of the block at the slow corner.
+
+7.4 Pins
+--------
+
+The pins are placed by edge as the table below gives, on M4 on the west
+and east edges and M5 on the south edge, 0.864 um apart.
 
 =========================================================  =====
 Pins                                                       Edge
@@ -458,12 +503,65 @@ Pins                                                       Edge
 ``clk_core``, ``clk_pix``, ``rst_*``, ``scan_*``           south
 =========================================================  =====
 
-Each clock pin sits near the centre of its domain's registers.
+Each clock pin is moved after the first global placement to the south
+edge under the centre of its domain's registers. The integration notes
+give every pin's position.
 
-The power grid uses M1 and M2 followpin rails, M5 straps, and M8 and M9
-straps as the block's supply pins, with via stacks from M5 to M8 placed
-off the reserved M6 and M7 tracks. The macros connect from their M4
-stripes to M5. Signals and clocks route on M1 to M7.
+7.5 Power grid
+--------------
+
+The grid uses M1 and M2 followpin rails (0.018 um), M5 straps, and M8 and
+M9 straps as the block's supply pins. The table below gives the straps.
+
+=====  ==========  ========  =========  ==========================================
+Layer  Direction   Width     Pitch      Placement
+=====  ==========  ========  =========  ==========================================
+M5     vertical    0.12 um   5.12 um    Between reserved M7 tracks
+M8     horizontal  1.2 um    5.12 um    Between reserved M6 tracks
+M9     vertical    1.6 um    20.48 um   Block supply pins
+=====  ==========  ========  =========  ==========================================
+
+VDD and VSS straps alternate at half the pitch, so each rail meets a
+strap of its net every 5.12 um and carries its current no more than
+2.56 um. The straps' position repeats with
+the reserved tracks, so the pitch is the requested one rounded up to the
+period at which a strap falls between two reserved tracks. The M5 to M8
+via stacks are single cuts whose M6 and M7 pads keep their spacing from
+the reserved tracks. The macros connect from their M4 stripes to M5. The
+block holds the whole 2% drop budget per rail. The largest drop measured
+at sign-off is the IR figure in the README (1.18% in run R06), with each
+SRAM counted at 3 mW.
+
+7.6 Routing layers
+------------------
+
+Signals route on M2 to M7. Clock nets from the root to the inputs of the
+last buffer level (the trunk) are held to M5 to M7 in global routing and
+are routed first in detailed routing, so that no signal wire pushes them
+lower. M8 and M9 carry only power.
+
+Global routing holds back a share of each layer's tracks for the wiring
+inside one gcell (0.57 um), which it does not route. The rails, straps,
+via stacks and reserved tracks are blockages, which global routing
+already removes from its count. The share was measured on a routed layout
+(run R07) by ``scripts/local_wiring.py``: segments shorter than a gcell,
+plus one track pitch for each end, against the layer's tracks in 10 um
+tiles of the standard-cell area. The adjustment takes the 95th-percentile
+tile, as the table below gives.
+
+=====  ===========  ===========  ==========
+Layer  Mean share   P95 share    Adjustment
+=====  ===========  ===========  ==========
+M2     0.062        0.119        0.12
+M3     0.063        0.123        0.12
+M4     0.020        0.044        0.05
+M5     0.016        0.046        0.05
+M6     0.006        0.017        0.02
+M7     0.005        0.015        0.02
+=====  ===========  ===========  ==========
+
+7.7 Manufacturability rules
+---------------------------
 
 The manufacturability rules are derived by a script from the kit's LEF,
 Liberty and track definitions at build time: clock nets from the root to
@@ -473,6 +571,20 @@ with four or more inputs in every legalization, and routing blockages on
 every fifth M6 and M7 track counted from the die origin. Padding counts as
 kept when the neighbouring site holds nothing or filler. The rule report
 checks all three on the final database.
+
+7.8 Clock trees
+---------------
+
+Each clock has one tree of BUFx4, BUFx8 and BUFx12f buffers below a
+BUFx24 root, with leaf clusters of up to 24 sinks. The tree builder's
+skew bound is 60 ps, which leaves 20 ps of the 80 ps skew target for the
+difference between the flow's parasitics and the extracted ones. A bound
+of 30 ps cost 96 ps of setup slack after routing (run R11). The SRAM clock pins leave the tree while it is built and
+then hang, each through a BUFx8 of its own at the pin, on the net that
+feeds the nearest ungated leaf buffer, so that the macros are clocked with
+the registers and not on a tree of their own. Repair keeps 20% of the
+slew limit in hand and pads hold by 10 ps, against 8 ps of hold
+uncertainty.
 
 8 Budgets
 =========
