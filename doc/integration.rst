@@ -14,7 +14,7 @@ Licancabur-RPU integration notes
 (``VDD``, ``VSS``). It owns M1 to M7 over its area except every fifth M6
 and M7 track, which is left open for the SoC's own routing. M8 and M9
 carry the block's supply straps, which are also its supply pins. The
-block is not signed off yet, and the README gives its status.
+block is signed off (run R14), and the README gives its status.
 
 ``make views`` writes the hand-off views listed in the table below into
 ``build/handoff``.
@@ -31,16 +31,17 @@ Parasitics         ``rpu.spef``                 Extracted parasitics of the fina
 Constraints        ``rpu.sdc``                  Both modes, chosen by ``RPU_MODE`` (func, shift)
 =================  ===========================  ==============================================
 
-The abstract must leave the reserved tracks open. The abstract of the R07
-layout was written by the router's stock abstract command and covers each
-of M1 to M9 with one obstruction over the whole die, the reserved tracks
-included, so a router that reads it will not use them.
+The abstract leaves the reserved tracks open. It is written from the
+final DEF by ``flow/lib/abstract.tcl``, which obstructs M1 to M7 over the
+whole block less a slot on every reserved M6 and M7 track and a notch
+around each pin, and gives the M8 and M9 straps as the supply pins. The
+read-back of the views is recorded in ``runs/views_readback.rst``.
 
 The tables of sections 2 and 6 are generated from the final DEF by
 ``scripts/pin_table.py``, which fails when a port is missing, unplaced or
 on the wrong edge, when a supply pin lies off M8 and M9, when the reserved
 tracks break their pattern, or when a scan chain cannot be traced. They
-were last generated from the DEF of run R07.
+were last generated from the DEF of run R14.
 
 2 Pins
 ======
@@ -83,8 +84,8 @@ definitions and are derived at build time (``scripts/derive_rules.tcl``),
 so they follow the kit rather than a typed value. Each reserved track
 carries a routing blockage of one wire width in the layout, and the power
 grid's via stacks from M5 to M8 are placed between the reserved tracks.
-The rule report found no block shape on a reserved track in the R07
-layout.
+The rule report found no block shape on a reserved track in the R14
+layout (``doc/rule_report.txt``).
 
 .. include:: pin_table.rst
    :start-after: .. reserved-tracks
@@ -99,16 +100,16 @@ its power view is an estimate. The block is flat and is the only level of
 its hierarchy, so it holds the whole 2% on each rail, measured from its
 own M9 straps. The SoC's drop up to those straps is outside this budget.
 
-The table below gives the figures of the last whole sign-off run (R06).
+The table below gives the figures of the closing sign-off run (R14).
 Sign-off computes the power at the typical corner, and the percentage is
-of its 0.7 V supply. The IR check was not repeated on the R07 layout.
+of its 0.7 V supply.
 
 ==============================  =================  =====
 Figure                          Value              Run
 ==============================  =================  =====
-Workload power                  74.3 mW            R06
-IR drop, VDD                    8.28 mV (1.18%)    R06
-IR drop, VSS                    8.10 mV (1.16%)    R06
+Workload power                  73.8 mW            R14
+IR drop, VDD                    6.76 mV (0.97%)    R14
+IR drop, VSS                    8.11 mV (1.16%)    R14
 ==============================  =================  =====
 
 4 Clocks and resets
@@ -132,13 +133,13 @@ Clock         func period    shift period  Setup unc.   Hold unc.
 The clk_core skew inside the block is held to 80 ps. The clock trees are
 the block's own, and the port budgets of section 5 are counted from the
 mean clock arrival at the block's registers, which the table below gives
-as the sign-off command measured it on the R07 layout.
+as the sign-off command measured it on the R14 layout.
 
 ============  ==========  ==========  ==========
 Clock         SS          TT          FF
 ============  ==========  ==========  ==========
-``clk_core``  305.8 ps    218.2 ps    168.9 ps
-``clk_pix``   153.1 ps    111.7 ps    87.7 ps
+``clk_core``  295.4 ps    212.2 ps    164.9 ps
+``clk_pix``   153.1 ps    112.5 ps    88.8 ps
 ============  ==========  ==========  ==========
 
 4.2 Resets
@@ -235,8 +236,9 @@ which the reset ports clear at once.
 The scan flop of the library has only an inverting output (QN), so every
 scan flop inverts the bit that it shifts on, and repair buffering has
 also put inverters on some scan paths. The polarity of each flop against
-``scan_in`` therefore follows from the netlist. Over each whole chain
-the inversions come to an even number in the R07 layout.
+``scan_in`` therefore follows from the netlist. Over the whole
+chain the bit arrives true at ``scan_out`` on chains 0 to 6 and inverted
+on chain 7 in the R14 layout.
 
 .. include:: pin_table.rst
    :start-after: .. scan-chains
@@ -255,4 +257,4 @@ The test controller uses the chains as follows:
 
 In functional operation ``scan_mode`` and ``scan_en`` must be held low.
 The scan shift simulation (``make check-scan``) flushed 64 bits through
-every chain of the R06 layout and passed.
+every chain of the R14 layout and passed.

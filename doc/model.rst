@@ -76,7 +76,7 @@ edge, the stripes with strong horizontal gradients in the outer rows of a
 32 x 64 ROI, the flat grey image, and the strong projective warps with
 checkerboard corners. The last frame of the projective case moves the ROI
 origin by 63 pixels in x and y and warps the plane so that valid pixels in
-the top rows reach |x'| + |y'| = 10 at D = 0.5. A checkerboard of single
+the top rows reach abs(x') + abs(y') = 10 at D = 0.5. A checkerboard of single
 pixels in the current frame there drives J7 past its clamp in most passes,
 which sets ``jacobian_sat``.
 

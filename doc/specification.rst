@@ -104,7 +104,7 @@ above. A template pixel (u, v) has the normalized coordinates, in Q.7,
 
    xq = (u - W/2) << (7 - k),   yq = (v - H/2) << (7 - k)
 
-so |xq| <= 128 and |yq| <= 256. The origin offsets are
+so abs(xq) <= 128 and abs(yq) <= 256. The origin offsets are
 dox = roi_x(template) - roi_x(current) and doy likewise, both within
 -63 to 63 when a template exists.
 
@@ -161,12 +161,12 @@ The Jacobian terms are 17-bit signed Q13.3 operands. ``sat`` clamps to
    q  = (gx xp + gy yp) >>> 8                                        Q.8
    J6 = sat((-(q xr)) >>> 17) J7 = sat((-(q yr)) >>> 17)
 
-The operand width follows from the bound |gx|, |gy| <= 255 grey levels per
-pixel, |x| <= 1, |y| <= 2 and 1/D <= 2. The affine terms stay within
-255 max(1, |x|, |y|) / D <= 1,020 grey levels, far inside the format's
-8,192. The projective terms reach 255 (|x'| + |y'|) max(|x|, |y|) / D,
-which stays inside the format while |x'| + |y'| <= 8. Valid pixels of a
-32 x 64 ROI with an origin offset near 63 pixels reach |x'| + |y'| = 10.9,
+The operand width follows from the bound abs(gx), abs(gy) <= 255 grey levels per
+pixel, abs(x) <= 1, abs(y) <= 2 and 1/D <= 2. The affine terms stay within
+255 max(1, abs(x), abs(y)) / D <= 1,020 grey levels, far inside the format's
+8,192. The projective terms reach 255 (abs(x') + abs(y')) max(abs(x), abs(y)) / D,
+which stays inside the format while abs(x') + abs(y') <= 8. Valid pixels of a
+32 x 64 ROI with an origin offset near 63 pixels reach abs(x') + abs(y') = 10.9,
 so the largest accepted warps saturate, and ``jacobian_sat`` reports it.
 The residual operand wr is r itself (Q8.8), which fits the same 17 bits.
 
@@ -394,16 +394,16 @@ FIFO, the sequencer runs eight solving passes, each followed by the sum
 transfer and a solve of fixed length, then sends the leading packet and
 runs the final pass. The budget below is for a full ROI at 11 lanes.
 
-==============================================  ==========
-Item                                            Cycles
-==============================================  ==========
-Input crossing and last word write              12
-8 passes of 16,384 pixels at 4 cycles           524,288
-9 pipeline fills and drains at 64               576
-8 sum transfers (44) and solves (at most 2,000) 16,352
-Leading packet and first 4 heights              100
-Total, against the 560,000 limit                541,328
-==============================================  ==========
+================================================  ==========
+Item                                              Cycles
+================================================  ==========
+Input crossing and last word write                12
+8 passes of 16,384 pixels at 4 cycles             524,288
+9 pipeline fills and drains at 64                 576
+8 sum transfers (44) and solves (at most 2,000)   16,352
+Leading packet and first 4 heights                100
+Total, against the 560,000 limit                  541,328
+================================================  ==========
 
 The RTL realizes this schedule with the constants below, for N = W x H
 pixels and I = ceil(44 / LANES). A pass takes I (N - 1) + A cycles from its
@@ -529,8 +529,7 @@ period at which a strap falls between two reserved tracks. The M5 to M8
 via stacks are single cuts whose M6 and M7 pads keep their spacing from
 the reserved tracks. The macros connect from their M4 stripes to M5. The
 block holds the whole 2% drop budget per rail. The largest drop measured
-at sign-off is the IR figure in the README (1.18% in run R06), with each
-SRAM counted at 3 mW.
+at sign-off is 1.16% on VSS (run R14), with each SRAM counted at 3 mW.
 
 7.6 Routing layers
 ------------------

@@ -49,8 +49,9 @@ reported only the two stale pending rows::
    FAIL  electrical   13 of 15 items passed
      fail pending/slew/func/SS: nothing fails under the pending row rpu:electrical:slew/func/SS: remove the row
    PASS  slack        39 of 39 items passed
-   PASS  clocks       16 of 16 items passed The ECO stage's setup
-figure fell to +7.2 ps, because its slew repair with the 20% margin
+   PASS  clocks       16 of 16 items passed
+
+The ECO stage's setup figure fell to +7.2 ps, because its slew repair with the 20% margin
 buffered more nets, and sign-off still found every slack item met.
 
 The rule report found three short M4 wires on the clk_core root net::

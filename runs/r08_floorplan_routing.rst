@@ -20,21 +20,21 @@ threads and the others with 7, so figures of different runs also differ
 by the placer's and router's draw. The table below gives the flow's own
 figures at the slow corner.
 
-====  ===========================================  ========  ========  =======  =======  ========
-Run   Change                                       Overflow  Route     ECO      ECO      Trunk
-                                                   (a)       WNS       WNS      hold     below M5
-====  ===========================================  ========  ========  =======  =======  ========
-R07   (before)                                     6,518     +21.5 ps  +7.2 ps  +5.9 ps  3 wires
-R08   Warp in the south-west corner, layer         18        -6.7 ps   +0.6 ps  +7.7 ps  0
+====  ===========================================  =========  ========  ========  =======  ========
+Run   Change                                       Overflow   Route     ECO       ECO      Trunk
+                                                   (a)        WNS       WNS       hold     below M5
+====  ===========================================  =========  ========  ========  =======  ========
+R07   (before)                                     6,518      +21.5 ps  +7.2 ps   +5.9 ps  3 wires
+R08   Warp in the south-west corner, layer         18         -6.7 ps   +0.6 ps   +7.7 ps  0
       adjustments derived, trunk routed first
-R09   Warp over the west lanes instead             645 (b)   --        --       --       --
-R10   R08 with a new route after repair, new       6         +27.0 ps  +17.6    +4.2 ps  0
+R09   Warp over the west lanes instead             645 (b)    --        --        --       --
+R10   R08 with a new route after repair, new       6          +27.0 ps  +17.6 ps  +4.2 ps  0
       netlist
-R11   R10 with the tree's skew bound at 30 ps      7         -69.0 ps  +1.3 ps  +5.9 ps  --
-R12   R10 with unshrunk pixel-path and ingest      7,538 (c) --        --       --       --
+R11   R10 with the tree's skew bound at 30 ps      7          -69.0 ps  +1.3 ps   +5.9 ps  --
+R12   R10 with unshrunk pixel-path and ingest      7,538 (c)  --        --        --       --
       regions
-R13   R10 with routability-driven placement        9         -46.2 ps  +2.4 ps  +6.5 ps  --
-====  ===========================================  ========  ========  =======  =======  ========
+R13   R10 with routability-driven placement        9          -46.2 ps  +2.4 ps   +6.5 ps  --
+====  ===========================================  =========  ========  ========  =======  ========
 
 (a) Tracks over the derated capacity in the global route that detailed
 routing starts from: for R07 and R08 the first route (the later
