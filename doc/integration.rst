@@ -220,6 +220,12 @@ clock trees. They are written in the func mode with the content below:
   maximum transition of every pin, and the maximum capacitance of every
   output
 
+The arcs are referred to the block's clock pins and include the
+insertion delay of its trees (section 4.1). A top that drives the inputs
+with no delay of its own therefore sees the input hold arcs miss by about
+that delay, and its clock tree must reach the block's clock pins that
+much earlier than its own registers at the block's boundary.
+
 ``scan_en`` and ``scan_mode`` have no arcs, because the func mode holds
 them at 0, and the shift mode is in no view.
 
