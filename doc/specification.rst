@@ -34,8 +34,7 @@ memories, the clocks and the physical plan.
 2.1 Hierarchy
 -------------
 
-The units below form the RTL hierarchy, one module per file. The cell
-estimates are the plan that the first synthesis corrects (runs/).
+The units below form the RTL hierarchy, one module per file.
 
 =======================  =========================  ==========  =================================================
 Unit                     Module                     Clock       Function
@@ -63,6 +62,28 @@ SRAM                     ``rpu_sram``               clk_core    fakeram_256x128 
 
 ``rpu_pkg`` holds the parameter LANES (default 11, accepted 9 to 15) and
 the shared constants. The pixel interval is I = ceil(44 / LANES).
+
+The plan sized the block at 56,000 cells after synthesis and 62,000 after
+layout. The design at 11 lanes is larger, as the table below gives from
+the closing run (R14); the split by unit is that of the first synthesis
+with the units kept as modules (runs record R01). The solver's 44-word
+store with its read multiplexer, the output FIFO and the multipliers of
+the warp, Jacobian and parallax units account for the excess.
+
+=============================  ==========  ==========
+Size                           Plan        Measured
+=============================  ==========  ==========
+Cells after synthesis          56,000      66,705
+Registers                      --          13,903
+Clock gates                    --          67
+Standard cells after layout    62,000      79,559
+Accumulator (11 lanes)         25,300      22,163
+Solver                         5,000       11,797
+Warp generator                 7,000       9,144
+Jacobian stage                 6,000       8,668
+Parallax                       3,000       4,663
+Output                         1,000       4,411
+=============================  ==========  ==========
 
 2.2 Pixel pipeline
 ------------------
@@ -529,7 +550,8 @@ period at which a strap falls between two reserved tracks. The M5 to M8
 via stacks are single cuts whose M6 and M7 pads keep their spacing from
 the reserved tracks. The macros connect from their M4 stripes to M5. The
 block holds the whole 2% drop budget per rail. The largest drop measured
-at sign-off is 1.16% on VSS (run R14), with each SRAM counted at 3 mW.
+at sign-off is 1.16% on VSS (run R14). It is an estimate, because each
+SRAM is counted at 3 mW from a typical-only view.
 
 7.6 Routing layers
 ------------------
@@ -616,7 +638,8 @@ processes three full-size frames, prints ``FIGURE frame_latency_cycles``
 and ``FIGURE pixel_interval_cycles``, and gives the activity for power.
 The other runs cover backpressure, each reset alone, malformed packets,
 the smallest ROI and a partial-word width, size and origin changes, edge
-crossings, strong projective warps, a flat image and dropped frames
+crossings, strong projective warps, a flat image, dropped frames and a
+pixel reset while a complete frame waits in the input FIFO
 (design_review.rst names the run for each review finding).
 
 The sign-off command checks the bench on RTL and netlists, coverage,

@@ -31,6 +31,7 @@ R12   r08_floorplan_routing        global      --        --      --          7,5
                                    route (c)
 R13   r08_floorplan_routing        ECO         +2.4 ps   0       +6.5 ps     9         0      23,584 um2
 R14   r14_closing                  sign-off    +26.9 s   0       +4.1 s      6         0      23,635 um2
+R15   r15_release                  sign-off    +26.9 s   0       +4.1 s      6         0      23,635 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer

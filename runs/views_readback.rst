@@ -10,12 +10,13 @@ Hand-off views and their read-back
 1 Run
 =====
 
-The hand-off views were made and read back once on a copy of the R07
+The hand-off views were first made and read back on a copy of the R07
 layout (ECO stage of the flow of commit dc93fed, DEF SHA-256 starting
-1e62e49a02661f15). This is a pre-closure layout: the rule report still
-lists the three clock-trunk wires of R07, and the views must be made
-and read again on the layout that closes them. The steps and the tools
-that ran them are given in the table below.
+1e62e49a02661f15), before closure. They were made and read back again
+with ``make views-readback`` from the release layout, in the clean
+checkout of tag ``v1.0`` whose sign-off is run R15. The figures below are
+those of the release layout where a section does not name R07. The steps
+and the tools that ran them are given in the table below.
 
 ==================================  ====================  =========================================
 Step                                Tool                  Result
@@ -70,7 +71,7 @@ M6     459                     459 of 459 (y = 0.272 + 0.32 k)
 M7     918                     918 of 918 (x = 0.272 + 0.32 k)
 =====  ======================  ===============================
 
-The script checked 204,204 M6 and M7 shapes of the block (wires, via
+On the R07 copy the script checked 204,204 M6 and M7 shapes of the block (wires, via
 pads and supply vias) against the slots, with the spacing that each
 shape's own width asks for, and found none too close. It also found the
 floorplan's blockage on every reserved track. The tracks are counted
@@ -86,11 +87,10 @@ session of its own. It then walks the timing graph for arcs that an SRAM
 can set: a port whose fan-out reaches an SRAM pin, an output whose
 fan-in starts at one, and a clock whose worst path passes through one.
 None was found at either corner, and the header of each view says so.
-Every port is registered at the boundary, and the worst clk_core path
-at the slow corner (+8.1 ps, solver to warp generator) does not touch an
-SRAM. The worst path that starts at an SRAM read has +364.3 ps at the
-same corner. Apart
-from that header, both views are the same as the flow's own. The views
+Every port is registered at the boundary. On the R07 copy the worst
+clk_core path at the slow corner (+8.1 ps, solver to warp generator) did
+not touch an SRAM, and the worst path that starts at an SRAM read had
++364.3 ps at the same corner. Apart from that header, both views are the same as the flow's own. The views
 hold the figures below.
 
 ======  =====  ===========  ====  =====  ====  ===============  ===================
@@ -120,17 +120,18 @@ to the rows, the sites and the reserved-track pitch. ``check_placement``
 found no violation. With both clocks propagated and zero external delay
 the boundary paths gave the figures below.
 
-======  =====  =========  ==========
-Corner  Check  Endpoints  Worst slack
-======  =====  =========  ==========
-Slow    Setup  104        +407.9 ps
-Slow    Hold   104        -216.4 ps
-Fast    Setup  104        +667.0 ps
-Fast    Hold   104        -129.3 ps
-======  =====  =========  ==========
+======  =====  =========  ===========  ===========
+Corner  Check  Endpoints  Worst slack  R07 copy
+======  =====  =========  ===========  ===========
+Slow    Setup  104        +431.1 ps    +407.9 ps
+Slow    Hold   104        -152.5 ps    -216.4 ps
+Fast    Setup  104        +674.1 ps    +667.0 ps
+Fast    Hold   104        -93.2 ps     -129.3 ps
+======  =====  =========  ===========  ===========
 
-The hold misses are at the inputs (worst at ``m_axis_tready``, and down
-to -82.0 ps on ``s_axis_tdata`` at the slow corner), with no delay
+The hold misses are at the inputs (on the R07 copy worst at
+``m_axis_tready``, and down to -82.0 ps on ``s_axis_tdata`` at the slow
+corner), with no delay
 outside the block and no chip clock tree. They show the block's own
 clock insertion delay and are no failure of the views. The block's port
 budgets count from the mean clock arrival at its registers, so the chip
@@ -145,8 +146,8 @@ shapes (M4, M5, M8 and M9) have an equal pin shape in the GDS, and the
 5 Broken inputs
 ===============
 
-Each script was run once on a broken input and failed with the message
-below, with exit 1 for a mismatch and exit 2 where it could not report.
+Each script was run once on a broken input, made from the R07 copy, and
+failed with the message below, with exit 1 for a mismatch and exit 2 where it could not report.
 
 ===========================================  ====================================================================
 Broken input                                 Message
@@ -166,34 +167,32 @@ SAIF with the clock net alone                ``power_share: cannot report: activ
 The activity comes from the bench's workload run on the layout's own
 netlist, simulated with the kit's cell models and the project's SRAM
 model, with clk_core at 943 ps and registers started from random values
-(``scripts/power_share.py``). The window is 30 to 130 us of the run,
-which lies in the solving passes of the first frame with a template. The
-whole run was not recorded, because it takes too long at gate level.
-Of the 84,422 nets, 1,728 stayed unknown through the window and did not
-toggle, among them the outputs of the parallax unit's registers, which
-are not loaded in a solving pass. ``scripts/power_share.tcl`` reads the
-DEF and SPEF at the typical corner, sets each net's toggle density and
-duty on its pins, and reports the power by group. Activity reached
-328,126 of 328,144 pins. The result is given in the table below, beside
-the sign-off figures of R06, which cover the whole workload run on an
-earlier layout.
+(``make power-share``, ``scripts/power_share.py``). The window is 30 to
+130 us of the run, which lies in the solving passes of the first frame
+with a template. The whole run was not recorded, because it takes too
+long at gate level. ``scripts/power_share.tcl`` reads the DEF and SPEF
+at the typical corner, sets each net's toggle density and duty on its
+pins, and reports the power by group. On the release layout the activity
+reached 329,779 of 329,810 pins. The result is given in the table below,
+beside the R07 copy and the sign-off figure of R15, which covers the
+whole workload run.
 
-=============================  =========  ======  ==============
-Group                          This run   Share   R06 sign-off
-=============================  =========  ======  ==============
-Clock network                  5.64 mW    10.6%   5.34 mW
-SRAMs (8, estimate)            23.90 mW   44.9%   47.89 mW
-Logic (registers and gates)    23.70 mW   44.5%   21.09 mW
-Total                          53.24 mW   100%    74.32 mW
-=============================  =========  ======  ==============
+=============================  ===========  ======  ===========  ==============
+Group                          Release      Share   R07 copy     R15 sign-off
+=============================  ===========  ======  ===========  ==============
+Clock network                  5.64 mW      10.8%   5.64 mW      5.35 mW
+SRAMs (8, estimate)            23.90 mW     46.0%   23.90 mW     --
+Logic (registers and gates)    22.47 mW     43.2%   23.70 mW     --
+Total                          52.01 mW     100%    53.24 mW     73.77 mW
+=============================  ===========  ======  ===========  ==============
 
 The clock network is the clock-tree buffers and clock gates, and the
 clock pins of the registers count as logic. The SRAM figure is an
 estimate, because the SRAM has a typical view only. Its Liberty gives
-2.99 mW per SRAM, which matches the 3 mW per SRAM of the IR budget
-(24.00 mW, total 53.34 mW). The sign-off command adds its 3 mW per SRAM
-to the Liberty figure, so its SRAM share is twice this one. The logic
-figure is 12% above R06's, since the window holds solving passes only,
+2.99 mW per SRAM, which matches the 3 mW per SRAM of the IR budget. On
+the R07 copy the sign-off command's SRAM figure (R06, 47.89 mW) equals the
+Liberty figure plus 3 mW per SRAM, which accounts for most of the gap
+between its total and this one. The window holds solving passes only,
 without the idle input and output phases of the whole run.
 
 7 Not run
@@ -201,6 +200,5 @@ without the idle input and output phases of the whole run.
 
 * The abstract was not tried in a chip-level route across the block, so
   the open slots are shown by the shape check and the read-back alone.
-* The views were not made on the post-closure layout.
 * The SRAM estimate of the timing views covers port arcs and each
   clock's worst path. Pulse-width arcs were not traced.
