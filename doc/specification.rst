@@ -484,8 +484,12 @@ read-data pins, with room for the hold buffers of the SRAM inputs.
 
 The units' registers are held in regions, and their logic is placed
 freely around them. Each region box is shrunk about the centre of its zone
-until the registers, with their padding, fill 45% of it. The table below
-gives the zones, from west to east.
+until the registers, with their padding, fill 45% of it. The sampler and
+Jacobian region keeps the full length of its band and is shrunk in height
+only. Shrunk in both directions, its west and east edges crossed the band
+at x = 102.6 and 193 um, where the lanes' wiring passes under it, and five
+of the six gcell edges over capacity in run R14 lay on them. The table
+below gives the zones, from west to east.
 
 =================================  ================================================
 Units                              Zone
@@ -604,8 +608,13 @@ of 30 ps cost 96 ps of setup slack after routing (run R11). The SRAM clock pins 
 then hang, each through a BUFx8 of its own at the pin, on the net that
 feeds the nearest ungated leaf buffer, so that the macros are clocked with
 the registers and not on a tree of their own. Repair keeps 20% of the
-slew limit in hand and pads hold by 10 ps, against 8 ps of hold
-uncertainty.
+slew limit in hand. Hold is repaired to zero slack with the 8 ps hold
+uncertainty in, and the repair pads endpoints that meet hold narrowly.
+Up to run R15 the margin was written as 0.010 and read in ps, the
+constraints' unit, so those runs had no margin either. A 10 ps margin at
+every stage cost 123 ps of setup before detailed routing, and 6 or 10 ps
+on the scan-in pins alone gave the ECO 179 to 540 buffers, more than it
+could legalize beside the padded cells (runs R16 to R21).
 
 8 Budgets
 =========

@@ -32,6 +32,14 @@ R12   r08_floorplan_routing        global      --        --      --          7,5
 R13   r08_floorplan_routing        ECO         +2.4 ps   0       +6.5 ps     9         0      23,584 um2
 R14   r14_closing                  sign-off    +26.9 s   0       +4.1 s      6         0      23,635 um2
 R15   r15_release                  sign-off    +26.9 s   0       +4.1 s      6         0      23,635 um2
+R16   r16_hold_and_regions         route (d)   -95.7 ps  -1,698  +5.3 ps     16        0      23,563 um2
+R17   r16_hold_and_regions         route (d)   +15.3 ps  0       +8.4 ps     1         0      23,682 um2
+R18   r16_hold_and_regions         ECO (d)     +23.8 ps  0       +4.2 ps     6         0      23,638 um2
+R19   r16_hold_and_regions         ECO (d)     +17.3 ps  0       +6.2 ps     1         0      23,646 um2
+R20   r16_hold_and_regions         ECO         +7.1 ps   0       +7.3 ps     2         0      23,585 um2
+R21   r16_hold_and_regions         ECO (d)     +17.3 ps  0       +6.2 ps     1         0      23,646 um2
+R22   r16_hold_and_regions         sign-off    +28.8 s   0       +6.1 s      1         0      23,646 um2
+                                   (e)
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
@@ -40,4 +48,8 @@ R01 has no wires or clock tree, and its WNS is that of the constraints
 alone. (b) R07 ran the sign-off command's timing groups only, which found
 every slack item met; its WNS is the flow's. The hold figure of R03 is the scan-shift mode's, which the flow did
 not yet repair. R02 is the mutants run (``r02_mutants``), which has no
-layout.
+layout. (d) Stopped in the ECO stage, whose detailed placement failed its
+padding check. The figures are the route stage's for R16 and R17 and
+those of the ECO's functional pass for R18, R19 and R21. (e) The sign-off
+command's slack and electrical checks only. The DRC count from R16 on is
+the router's.

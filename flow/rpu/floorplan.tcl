@@ -86,7 +86,14 @@ proc unit_region {name prefixes x0 y0 x1 y1 {shrink 1} {except {}}} {
     if {[llength $members] == 0} { stage_fail "region $name: no cells under $prefixes" }
     set zone [expr {($x1 - $x0) * ($y1 - $y0)}]
     set scale [expr {sqrt($area / $block(region_density) / $zone)}]
-    if {$shrink && $scale < 1.0} {
+    if {$shrink eq "height"} {
+        set scale [expr {$area / $block(region_density) / $zone}]
+        if {$scale < 1.0} {
+            set cy [expr {($y0 + $y1) / 2.0}]
+            set half_h [expr {$scale * ($y1 - $y0) / 2.0}]
+            lassign [list [expr {$cy - $half_h}] [expr {$cy + $half_h}]] y0 y1
+        }
+    } elseif {$shrink && $scale < 1.0} {
         set cx [expr {($x0 + $x1) / 2.0}]
         set cy [expr {($y0 + $y1) / 2.0}]
         set half_w [expr {$scale * ($x1 - $x0) / 2.0}]
@@ -124,7 +131,7 @@ unit_region ingest {u_input_fifo. u_ingest.} $core_x0 $warp_y1 $west_x1 [expr {$
     1 {u_ingest.wr_data_ u_ingest.wr_addr}
 
 # Sampler and Jacobian stage under the middle of the row, over the lanes
-unit_region pixel_path {u_sampler. u_jacobian.} $lanes_x0 $lane_y1 $east_x0 $south_y1
+unit_region pixel_path {u_sampler. u_jacobian.} $lanes_x0 $lane_y1 $east_x0 $south_y1 height
 
 # Accumulator lanes in a line along the south edge, west to east
 set lanes 0

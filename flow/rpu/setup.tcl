@@ -57,8 +57,14 @@ set block(port_buffer)         BUFx4_ASAP7_75t_R
 # Placement
 # ---------------------------------------------------------------
 set block(place_density)       0.60
-set block(hold_margin)         0.010
 set block(slew_margin)         20
+
+# Hold margin in ps, the constraints' time unit. Repair works to zero
+# slack with the 8 ps hold uncertainty in, and pads endpoints that meet
+# hold narrowly. A 10 ps margin cost 123 ps of setup before detailed
+# routing and left the ECO more buffers than it could legalize (runs R16
+# to R21).
+set block(hold_margin)         0
 
 # ---------------------------------------------------------------
 # Routing
