@@ -14,47 +14,46 @@ Each fault of the plan that was shown with a failing case, before the
 design work, is listed in the table below with its severity, the change
 made to the plan or specification, and the bench run or check that covers
 it. Bench runs are named by their ``+test`` value. Every bench run marked
-R15 passed in the whole sign-off run R15 of release 1.0 (commit 1cb686d),
-in the bench check on the RTL and in the gate-level check on the
-synthesized and final netlists. A check marked R15 passed on the layout
-of that run. The run records in ``runs/`` hold the figures.
+R23 passed in the whole sign-off run R23 (commit 12c863b), in the bench
+check on the RTL and in the gate-level check on the synthesized and final
+netlists. A check marked R23 passed on the layout of that run. The run records in ``runs/`` hold the figures.
 
 ====  ========  ==================================================  ========================================================  ==================================================
 No.   Severity  Failing case                                        Fix                                                       Covered by
 ====  ========  ==================================================  ========================================================  ==================================================
-R1    high      Core reset held while the sequencer keeps a unit's  Every clock gate's enable is ORed with the synchronized   ``reset_core`` (reset during a solve), R15.
+R1    high      Core reset held while the sequencer keeps a unit's  Every clock gate's enable is ORed with the synchronized   ``reset_core`` (reset during a solve), R23.
                 clock gate closed: the gated flops see no edge and  reset of its domain, and the minimum reset width is       Four-state reset check on the RTL and the
                 m_axis_tvalid leaves reset unknown                  stated per clock                                          synthesized netlist, tests power_up and core_gated
-                                                                                                                              (``make check-reset``), R15. Every bench run on
+                                                                                                                              (``make check-reset``), R23. Every bench run on
                                                                                                                               the synthesized and final netlists from three
                                                                                                                               random states and from all ones (sign-off
-                                                                                                                              gatesim), R15
+                                                                                                                              gatesim), R23
 R2    high      A 2% expansion warps row 63 to 63.63, so its +1     The warp flags any pixel whose integer coordinate lies    ``edges``, ``small`` (partial word at width 200),
-                neighbour wraps to row 0, and at width 200 column   outside 0..W-2 by 0..H-2, which then gets weight 0 and    R15
+                neighbour wraps to row 0, and at width 200 column   outside 0..W-2 by 0..H-2, which then gets weight 0 and    R23
                 200 lies in a word never written                    the invalid height
 R3    high      A registered m_axis_tready learns of a handshake    m_axis_tready drives the output load enable through one   ``stalls`` (random and long backpressure,
-                one cycle late, so a beat is repeated or lost       gate, inside the 470 ps east budget                       stability assertions), R15. East port budget in
-                                                                                                                              the sign-off slack check, R15 and R15
-R4    medium    Port-referenced latency differs by one cycle        The core schedule from the read of the last pixel beat    ``workload`` (constant ``solve_cycles``), R15.
+                one cycle late, so a beat is repeated or lost       gate, inside the 470 ps east budget                       stability assertions), R23. East port budget in
+                                                                                                                              the sign-off slack check, R23 and R23
+R4    medium    Port-referenced latency differs by one cycle        The core schedule from the read of the last pixel beat    ``workload`` (constant ``solve_cycles``), R23.
                 between frames because of the asynchronous          is fixed, and the port count may spread by one cycle      Latency identity and port spread of
                 crossing                                                                                                      ``make check-targets`` (535,913 core cycles in
-                                                                                                                              every frame, spread 0), R15
+                                                                                                                              every frame, spread 0), R23
 R5    medium    A synchronously reset s_axis_tready still accepts   s_axis_tready and m_axis_tvalid come from flops with an   ``reset_pix``, ``reset_core`` (both flops checked
                 a beat 0.5 ns after rst_pix_n falls                 asynchronous clear from each reset port behind them       to fall at once, no transfer while a reset is
-                                                                                                                              low), R15. Entry of the handshake flops in the
-                                                                                                                              sign-off crossings check, R15
+                                                                                                                              low), R23. Entry of the handshake flops in the
+                                                                                                                              sign-off crossings check, R23
 R6    medium    Pixel reset 1 ns after the last beat: frame both    The frame boundary is the core's read of the last pixel   ``reset_pix`` (reset just before and just after
                 kept and dropped                                    beat, and a pixel reset before it drops the frame         the edge that takes the last beat, some cycles
-                                                                                                                              after it, and inside the pixel packet), R15
+                                                                                                                              after it, and inside the pixel packet), R23
 R7    medium    14 lanes could be chosen to reach a size with no    LANES is 11 or 15 only, the nearer to 50,000 cells at     Cell count of the first synthesis (run record R01)
                 gain                                                the first synthesis, with hold buffers in the estimate
-R8    medium    The projective Jacobian term reaches 319 for a      Operand width from the bound over the accepted            ``projective`` (saturation status bit), R15
+R8    medium    The projective Jacobian term reaches 319 for a      Operand width from the bound over the accepted            ``projective`` (saturation status bit), R23
                 +-255 operand                                       homography range, saturation with a status bit
 R9    low       Chain balance within 10% cannot include the         Chains 1 to 7 are balanced within 10% of each other,      Chain table of ``scripts/pin_table.py`` (chain 0
                 clk_pix chain                                       chain 0 holds the clk_pix flops                           holds all 564 clk_pix flops, chains 1 to 6 hold
-                                                                                                                              1,904 and chain 7 1,905), R15. Scan shift
+                                                                                                                              1,904 and chain 7 1,905), R23. Scan shift
                                                                                                                               simulation through every chain (``make
-                                                                                                                              check-scan``), R15. ``make check-floorplan`` in CI
+                                                                                                                              check-scan``), R23. ``make check-floorplan`` in CI
 ====  ========  ==================================================  ========================================================  ==================================================
 
 2 Second review
@@ -68,22 +67,22 @@ model.
 No.   Severity  Failing case                                        Fix                                                       Covered by
 ====  ========  ==================================================  ========================================================  ==================================================
 S1    medium    Frame N+1's configuration, parsed during frame N's  The ingest keeps the parsed configuration in its own      ``stalls`` (a new FOE, camera height and threshold
-                final pass, replaces the FOE and camera height      registers, and the working copy is loaded only after the  on every frame, with backpressure), R15
+                final pass, replaces the FOE and camera height      registers, and the working copy is loaded only after the  on every frame, with backpressure), R23
                 that N's last heights still use                     previous frame's last height has left the parallax unit
-S2    medium    A ROI origin moved by 8 pixels leaves every sample  The origin is stored with each frame set, and the warp    ``origin``, R15
+S2    medium    A ROI origin moved by 8 pixels leaves every sample  The origin is stored with each frame set, and the warp    ``origin``, R23
                 8 columns off                                       adds the difference of the two origins. The prediction,
                                                                     solved homography and FOE are stated in template-centred
                                                                     coordinates
-S3    medium    After a dropped frame the next frame is matched     The next complete frame after any dropped frame has no    ``dropped``, ``malformed``, R15
+S3    medium    After a dropped frame the next frame is matched     The next complete frame after any dropped frame has no    ``dropped``, ``malformed``, R23
                 against a template two frames old                   template
-S4    medium    The height is undefined where the gradient along    The height is invalid when the change along the line      ``flat``, FOE inside the ROI in ``stalls``, R15
+S4    medium    The height is undefined where the gradient along    The height is invalid when the change along the line      ``flat``, FOE inside the ROI in ``stalls``, R23
                 the FOE line is zero, and at the FOE itself         from the FOE is below 256 grey levels, which includes
                                                                     the FOE itself
-S5    medium    At 32 x 64 the affine term gx y reaches 394 and     Every Jacobian term is a 17-bit operand sized from the    ``small`` (32 x 64 frames), ``projective``, R15
+S5    medium    At 32 x 64 the affine term gx y reaches 394 and     Every Jacobian term is a 17-bit operand sized from the    ``small`` (32 x 64 frames), ``projective``, R23
                 wraps in a 9-bit operand, and 1/D was missing from  bound 255 max(1, abs(x), abs(y)) / D and saturates with
                 the bound                                           a status bit
 S6    medium    After a reset the ingest skipped to the next        After a reset the ingest discards only beats with tuser   ``reset_core`` (reset inside a configuration
-                packet end and so lost the configuration packet     low, and a configuration packet shorter than 12 beats     packet, first access after release), R15
+                packet end and so lost the configuration packet     low, and a configuration packet shorter than 12 beats     packet, first access after release), R23
                                                                     drops its frame
 ====  ========  ==================================================  ========================================================  ==================================================
 
@@ -97,7 +96,7 @@ against the interface specification, and changed the RTL.
 No.   Severity  Failing case                                        Fix                                                       Covered by
 ====  ========  ==================================================  ========================================================  ==================================================
 L1    medium    A pixel reset while a complete frame waits in the   The ingest remembers whether beats were held in the       ``reset_pix_queued`` (fails on the earlier ingest,
-                input FIFO and the ingest is idle loses the frame   cycle before the reset and then drops the frame           passes on the current RTL), R15
+                input FIFO and the ingest is idle loses the frame   cycle before the reset and then drops the frame           passes on the current RTL), R23
                 silently: no dropped bit, and the next frame gets   (commit 81f5de2)
                 a template two frames old
 ====  ========  ==================================================  ========================================================  ==================================================

@@ -14,7 +14,7 @@ Licancabur-RPU integration notes
 (``VDD``, ``VSS``). It owns M1 to M7 over its area except every fifth M6
 and M7 track, which is left open for the SoC's own routing. M8 and M9
 carry the block's supply straps, which are also its supply pins. The
-block is signed off (run R14), and the README gives its status.
+block is signed off (run R23), and the README gives its status.
 
 ``make views`` writes the hand-off views listed in the table below into
 ``build/handoff``.
@@ -41,7 +41,7 @@ The tables of sections 2 and 6 are generated from the final DEF by
 ``scripts/pin_table.py``, which fails when a port is missing, unplaced or
 on the wrong edge, when a supply pin lies off M8 and M9, when the reserved
 tracks break their pattern, or when a scan chain cannot be traced. They
-were last generated from the DEF of run R14.
+were last generated from the DEF of run R23.
 
 2 Pins
 ======
@@ -84,7 +84,7 @@ definitions and are derived at build time (``scripts/derive_rules.tcl``),
 so they follow the kit rather than a typed value. Each reserved track
 carries a routing blockage of one wire width in the layout, and the power
 grid's via stacks from M5 to M8 are placed between the reserved tracks.
-The rule report found no block shape on a reserved track in the R14
+The rule report found no block shape on a reserved track in the R23
 layout (``doc/rule_report.txt``).
 
 .. include:: pin_table.rst
@@ -100,16 +100,16 @@ its power view is an estimate. The block is flat and is the only level of
 its hierarchy, so it holds the whole 2% on each rail, measured from its
 own M9 straps. The SoC's drop up to those straps is outside this budget.
 
-The table below gives the figures of the closing sign-off run (R14).
+The table below gives the figures of the closing sign-off run (R23).
 Sign-off computes the power at the typical corner, and the percentage is
 of its 0.7 V supply.
 
 ==============================  =================  =====
 Figure                          Value              Run
 ==============================  =================  =====
-Workload power                  73.8 mW            R14
-IR drop, VDD                    6.76 mV (0.97%)    R14
-IR drop, VSS                    8.11 mV (1.16%)    R14
+Workload power                  73.5 mW            R23
+IR drop, VDD                    6.42 mV (0.92%)    R23
+IR drop, VSS                    8.12 mV (1.16%)    R23
 ==============================  =================  =====
 
 4 Clocks and resets
@@ -133,13 +133,13 @@ Clock         func period    shift period  Setup unc.   Hold unc.
 The clk_core skew inside the block is held to 80 ps. The clock trees are
 the block's own, and the port budgets of section 5 are counted from the
 mean clock arrival at the block's registers, which the table below gives
-as the sign-off command measured it on the R14 layout.
+as the sign-off command measured it on the R23 layout.
 
 ============  ==========  ==========  ==========
 Clock         SS          TT          FF
 ============  ==========  ==========  ==========
-``clk_core``  295.4 ps    212.2 ps    164.9 ps
-``clk_pix``   153.1 ps    112.5 ps    88.8 ps
+``clk_core``  321.8 ps    234.4 ps    184.0 ps
+``clk_pix``   153.2 ps    112.2 ps    88.2 ps
 ============  ==========  ==========  ==========
 
 4.2 Resets
@@ -229,6 +229,14 @@ much earlier than its own registers at the block's boundary.
 ``scan_en`` and ``scan_mode`` have no arcs, because the func mode holds
 them at 0, and the shift mode is in no view.
 
+Each view is written in a timing session that holds its own corner
+alone, from the constraints without their driving cells. With both
+corners loaded, the fast view would carry the slow corner's clock to
+output and hide hold misses at the top, and a driving cell would add its
+delay to every arc. At the smallest slew and load, the clock to output
+of ``m_axis_tvalid`` is 503 ps in the slow view and 262 ps in the fast
+view of run R23.
+
 6 Test
 ======
 
@@ -244,7 +252,7 @@ scan flop inverts the bit that it shifts on, and repair buffering has
 also put inverters on some scan paths. The polarity of each flop against
 ``scan_in`` therefore follows from the netlist. Over the whole
 chain the bit arrives true at ``scan_out`` on chains 0 to 6 and inverted
-on chain 7 in the R14 layout.
+on chain 7 in the R23 layout.
 
 .. include:: pin_table.rst
    :start-after: .. scan-chains
@@ -263,4 +271,4 @@ The test controller uses the chains as follows:
 
 In functional operation ``scan_mode`` and ``scan_en`` must be held low.
 The scan shift simulation (``make check-scan``) flushed 64 bits through
-every chain of the R14 layout and passed.
+every chain of the R23 layout and passed.

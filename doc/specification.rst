@@ -65,7 +65,7 @@ the shared constants. The pixel interval is I = ceil(44 / LANES).
 
 The plan sized the block at 56,000 cells after synthesis and 62,000 after
 layout. The design at 11 lanes is larger, as the table below gives from
-the closing run (R14); the split by unit is that of the first synthesis
+the closing run (R23); the split by unit is that of the first synthesis
 with the units kept as modules (runs record R01). The solver's 44-word
 store with its read multiplexer, the output FIFO and the multipliers of
 the warp, Jacobian and parallax units account for the excess.
@@ -76,7 +76,7 @@ Size                           Plan        Measured
 Cells after synthesis          56,000      66,705
 Registers                      --          13,903
 Clock gates                    --          67
-Standard cells after layout    62,000      79,559
+Standard cells after layout    62,000      78,124
 Accumulator (11 lanes)         25,300      22,163
 Solver                         5,000       11,797
 Warp generator                 7,000       9,144
@@ -554,7 +554,7 @@ period at which a strap falls between two reserved tracks. The M5 to M8
 via stacks are single cuts whose M6 and M7 pads keep their spacing from
 the reserved tracks. The macros connect from their M4 stripes to M5. The
 block holds the whole 2% drop budget per rail. The largest drop measured
-at sign-off is 1.16% on VSS (run R14). It is an estimate, because each
+at sign-off is 1.16% on VSS (run R23). It is an estimate, because each
 SRAM is counted at 3 mW from a typical-only view.
 
 7.6 Routing layers

@@ -40,6 +40,7 @@ R20   r16_hold_and_regions         ECO         +7.1 ps   0       +7.3 ps     2  
 R21   r16_hold_and_regions         ECO (d)     +17.3 ps  0       +6.2 ps     1         0      23,646 um2
 R22   r16_hold_and_regions         sign-off    +28.8 s   0       +6.1 s      1         0      23,646 um2
                                    (e)
+R23   r23_closing                  sign-off    +28.8 s   0       +6.1 s      1         0      23,646 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer

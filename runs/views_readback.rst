@@ -13,9 +13,10 @@ Hand-off views and their read-back
 The hand-off views were first made and read back on a copy of the R07
 layout (ECO stage of the flow of commit dc93fed, DEF SHA-256 starting
 1e62e49a02661f15), before closure. They were made and read back again
-with ``make views-readback`` from the release layout, in the clean
-checkout of tag ``v1.0`` whose sign-off is run R15. The figures below are
-those of the release layout where a section does not name R07. The steps
+with ``make views-readback`` from the layout of release 1.0, in the clean
+checkout of tag ``v1.0`` whose sign-off is run R15, and once more from
+the layout of the closing run R23, in its clone. The figures below are
+those of R23 where a section does not name another layout. The steps
 and the tools that ran them are given in the table below.
 
 ==================================  ====================  =========================================
@@ -120,20 +121,24 @@ to the rows, the sites and the reserved-track pitch. ``check_placement``
 found no violation. With both clocks propagated and zero external delay
 the boundary paths gave the figures below.
 
-======  =====  =========  ===========  ===========
-Corner  Check  Endpoints  Worst slack  R07 copy
-======  =====  =========  ===========  ===========
-Slow    Setup  104        +431.1 ps    +407.9 ps
-Slow    Hold   104        -152.5 ps    -216.4 ps
-Fast    Setup  104        +674.1 ps    +667.0 ps
-Fast    Hold   104        -93.2 ps     -129.3 ps
-======  =====  =========  ===========  ===========
+======  =====  =========  ===========  ===========  ===========
+Corner  Check  Endpoints  R23          R15          R07 copy
+======  =====  =========  ===========  ===========  ===========
+Slow    Setup  104        +384.3 ps    +431.1 ps    +407.9 ps
+Slow    Hold   104        -261.5 ps    -152.5 ps    -216.4 ps
+Fast    Setup  104        +651.1 ps    +674.1 ps    +667.0 ps
+Fast    Hold   104        -149.0 ps    -93.2 ps     -129.3 ps
+======  =====  =========  ===========  ===========  ===========
 
-The hold misses are at the inputs (on the R07 copy worst at
-``m_axis_tready``, and down to -82.0 ps on ``s_axis_tdata`` at the slow
-corner), with no delay
-outside the block and no chip clock tree. They show the block's own
-clock insertion delay and are no failure of the views. The block's port
+The hold misses are at the inputs, with no delay outside the block and
+no chip clock tree. The worst is ``m_axis_tready`` in every layout, and
+``s_axis_tdata`` reaches -88.4 ps at the slow corner in R23. They show
+the block's own clock insertion delay and are no failure of the views.
+Counted from the mean clk_core arrival at the registers (321.8 ps at the
+slow corner in R23), as the port budgets are, the hold requirement of
+``m_axis_tready`` is met by 60 ps with no delay outside the block, against
+143 ps in R15. Why the shortest path from that pin became shorter was not
+traced. The block's port
 budgets count from the mean clock arrival at its registers, so the chip
 must balance its clocks to the block's insertion delay.
 
@@ -172,19 +177,19 @@ model, with clk_core at 943 ps and registers started from random values
 with a template. The whole run was not recorded, because it takes too
 long at gate level. ``scripts/power_share.tcl`` reads the DEF and SPEF
 at the typical corner, sets each net's toggle density and duty on its
-pins, and reports the power by group. On the release layout the activity
-reached 329,779 of 329,810 pins. The result is given in the table below,
-beside the R07 copy and the sign-off figure of R15, which covers the
-whole workload run.
+pins, and reports the power by group. On R23's layout the activity
+reached 327,008 of 327,035 pins. The result is given in the table below,
+beside release 1.0 (R15), the R07 copy and the sign-off figure of R23,
+which covers the whole workload run.
 
-=============================  ===========  ======  ===========  ==============
-Group                          Release      Share   R07 copy     R15 sign-off
-=============================  ===========  ======  ===========  ==============
-Clock network                  5.64 mW      10.8%   5.64 mW      5.35 mW
-SRAMs (8, estimate)            23.90 mW     46.0%   23.90 mW     --
-Logic (registers and gates)    22.47 mW     43.2%   23.70 mW     --
-Total                          52.01 mW     100%    53.24 mW     73.77 mW
-=============================  ===========  ======  ===========  ==============
+=============================  ========  ======  ========  ========  ============
+Group                          R23       Share   R15       R07 copy  R23 sign-off
+=============================  ========  ======  ========  ========  ============
+Clock network                  5.65 mW   10.9%   5.64 mW   5.64 mW   5.35 mW
+SRAMs (8, estimate)            23.90 mW  46.2%   23.90 mW  23.90 mW  --
+Logic (registers and gates)    22.15 mW  42.8%   22.47 mW  23.70 mW  --
+Total                          51.70 mW  100%    52.01 mW  53.24 mW  73.49 mW
+=============================  ========  ======  ========  ========  ============
 
 The clock network is the clock-tree buffers and clock gates, and the
 clock pins of the registers count as logic. The SRAM figure is an
