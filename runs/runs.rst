@@ -41,6 +41,7 @@ R21   r16_hold_and_regions         ECO (d)     +17.3 ps  0       +6.2 ps     1  
 R22   r16_hold_and_regions         sign-off    +28.8 s   0       +6.1 s      1         0      23,646 um2
                                    (e)
 R23   r23_closing                  sign-off    +28.8 s   0       +6.1 s      1         0      23,646 um2
+R24   r24_release                  sign-off    +28.8 s   0       +6.1 s      1         0      23,646 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
