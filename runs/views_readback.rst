@@ -137,8 +137,14 @@ the block's own clock insertion delay and are no failure of the views.
 Counted from the mean clk_core arrival at the registers (321.8 ps at the
 slow corner in R23), as the port budgets are, the hold requirement of
 ``m_axis_tready`` is met by 60 ps with no delay outside the block, against
-143 ps in R15. Why the shortest path from that pin became shorter was not
-traced. The block's port
+143 ps in R15. A timing query on each layout at the slow corner, with
+the sign-off command's parasitics, traced the cause. In R15 the shortest
+path from that pin ran through the input buffer, a NOR gate and two
+repair buffers to an output data register (180 ps inside the block). In
+R23 it runs through the input buffer and one AND gate to the register
+``u_egress.transfer`` (73 ps inside), with no repair buffer on the way.
+Its hold slack with no delay outside the block, counted from the mean
+clock arrival, is +42.1 ps. The block's port
 budgets count from the mean clock arrival at its registers, so the chip
 must balance its clocks to the block's insertion delay.
 
