@@ -140,9 +140,9 @@ slow corner in R23), as the port budgets are, the hold requirement of
 143 ps in R15. A timing query on each layout at the slow corner, with
 the sign-off command's parasitics, traced the cause. In R15 the shortest
 path from that pin ran through the input buffer, a NOR gate and two
-repair buffers to an output data register (180 ps inside the block). In
+repair buffers to an output data register (153 ps from the pin). In
 R23 it runs through the input buffer and one AND gate to the register
-``u_egress.transfer`` (73 ps inside), with no repair buffer on the way.
+``u_egress.transfer`` (73 ps from the pin), with no repair buffer on the way.
 Its hold slack with no delay outside the block, counted from the mean
 clock arrival, is +42.1 ps. The block's port
 budgets count from the mean clock arrival at its registers, so the chip
