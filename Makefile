@@ -7,8 +7,24 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := synth
 
 export DESIGN  := rpu
-export BUILD   := build/$(DESIGN)
 export THREADS ?= 8
+
+# ---------------------------------------------------------------
+# Grade
+# ---------------------------------------------------------------
+# GRADE selects the design: rpu, the released 943 ps block (default),
+# or rpu-1150, the 870 ps grade in release 1.1's outline and pins.
+# Each grade builds in its own folder and signs off under its own name.
+export GRADE ?= rpu
+GRADES       := rpu rpu-1150
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not $(GRADE))
+endif
+export RPU_GRADE := $(GRADE)
+export BUILD     := build/$(GRADE)
+
+CORE_PERIOD_NS_rpu      := 0.943
+CORE_PERIOD_NS_rpu-1150 := 0.870
 
 # ---------------------------------------------------------------
 # Kit
@@ -47,6 +63,21 @@ export SDC_SHIFT := $(SDC)
 export SYNTH_NETLIST := $(BUILD)/1_synth/$(DESIGN).v
 export NETLIST_SYNTH := $(SYNTH_NETLIST)
 SIGNOFF_CONFIG       := signoff/$(DESIGN).toml
+
+# The grade's design description is the released one with its own
+# clk_core period, written at build time so that the two cannot part.
+ifeq ($(GRADE),rpu)
+DESIGN_JSON := design.json
+else
+DESIGN_JSON := $(BUILD)/design.json
+endif
+SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -D level=$(GRADE) -D design_file=$(DESIGN_JSON)
+
+$(BUILD)/design.json: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["clocks"][0].update(period_ns=$(CORE_PERIOD_NS_$(GRADE)), target_ns=$(CORE_PERIOD_NS_$(GRADE))); \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
 
 # ---------------------------------------------------------------
 # Content stamps
@@ -89,8 +120,8 @@ lint: $(LINT_STUBS)
 model:
 	python3 model/generate_cases.py
 
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+bench: $(DESIGN_JSON)
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_bench/$(GRADE)
 
 # ---------------------------------------------------------------
 # Synthesis
@@ -136,9 +167,9 @@ equiv: $(SYNTH_NETLIST)
 	test -f $(EQUIV_NETLIST)
 	$(EQUIV_RUN) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv
 
-early:
+early: $(DESIGN_JSON)
 	test -f $(EARLY_DATABASE)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) --out build/signoff_early
+	$(SIGNOFF_RUN) --early $(EARLY_DATABASE) --out build/signoff_early/$(GRADE)
 
 # ---------------------------------------------------------------
 # Continuous integration
@@ -175,14 +206,14 @@ ci:
 # figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: eco
+signoff: eco $(DESIGN_JSON)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory rule-report || status=1; \
 	$(MAKE) --no-print-directory check-scripts || status=1; \
 	exit $$status
 
-HANDOFF := build/handoff
+HANDOFF := build/handoff/$(GRADE)
 
 views: eco
 	rm -rf $(HANDOFF)
@@ -194,6 +225,17 @@ views: eco
 	cp $(BUILD)/7_eco/$(DESIGN).v        $(HANDOFF)/$(DESIGN).v
 	cp $(BUILD)/7_eco/$(DESIGN).spef     $(HANDOFF)/$(DESIGN).spef
 	cp $(SDC)                              $(HANDOFF)/$(DESIGN).sdc
+
+.PHONY: abstract-compare
+
+# The grade's abstract against the released design's, which must be
+# built beside it (make eco GRADE=rpu).
+abstract-compare:
+	test -f build/rpu/7_eco/$(DESIGN).lef
+	test -f $(BUILD)/7_eco/$(DESIGN).lef
+	sha256sum build/rpu/7_eco/$(DESIGN).lef $(BUILD)/7_eco/$(DESIGN).lef
+	diff build/rpu/7_eco/$(DESIGN).lef $(BUILD)/7_eco/$(DESIGN).lef \
+	  && echo "abstract-compare: the $(GRADE) abstract equals the rpu abstract"
 
 # ---------------------------------------------------------------
 # Hand-off records
@@ -227,4 +269,4 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) $(HANDOFF) build/signoff build/signoff_bench build/signoff_early
+	rm -rf $(BUILD) $(HANDOFF) build/signoff/$(GRADE) build/signoff_bench/$(GRADE) build/signoff_early/$(GRADE)

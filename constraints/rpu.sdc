@@ -2,7 +2,9 @@
 # rpu.sdc  Timing constraints of rpu, modes func and shift
 # ---------------------------------------------------------------
 # Times in ps, capacitances in fF.  The mode comes from SIGNOFF_MODE
-# (set by sign-off) or RPU_MODE, and is func by default.
+# (set by sign-off) or RPU_MODE, and is func by default.  The grade
+# sets the functional clk_core period and every bound that stands for
+# it.
 
 if {[info exists SIGNOFF_MODE]} {
     set mode $SIGNOFF_MODE
@@ -17,11 +19,26 @@ if {$mode ni {func shift}} {
     error "rpu.sdc: unknown mode $mode"
 }
 
+# The grade comes from RPU_GRADE (set by sign-off and the build) and is
+# the released design, rpu, by default.
+if {[info exists RPU_GRADE]} {
+    set grade $RPU_GRADE
+} elseif {[info exists ::env(RPU_GRADE)]} {
+    set grade $::env(RPU_GRADE)
+} else {
+    set grade rpu
+}
+switch -- $grade {
+    rpu      { set core_func_period 943 }
+    rpu-1150 { set core_func_period 870 }
+    default  { error "rpu.sdc: unknown grade $grade" }
+}
+
 # ---------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------
 if {$mode eq "func"} {
-    set core_period 943
+    set core_period $core_func_period
     set pix_period  2500
 } else {
     set core_period 10000
@@ -144,9 +161,9 @@ if {$mode eq "shift"} {
 # synchronizers and the flops behind s_axis_tready and m_axis_tvalid,
 # whose release is then held back by a synchronizer of their own
 # clock.  The ports have no clock, so their paths are bounded to one
-# core period and have no hold check.
+# core period of the grade and have no hold check.
 set reset_ports [get_ports {rst_core_n rst_pix_n}]
-set_max_delay 943 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_func_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ---------------------------------------------------------------
@@ -160,16 +177,19 @@ set fifo_words           [get_cells u_input_fifo.mem*]
 
 # The Gray-coded FIFO pointers change one bit per transfer and are
 # resolved by two-flop synchronizers, so only their skew is bounded,
-# to one core period, and hold is not checked.  The exceptions end at
+# to one core period of the grade, and hold is not checked.  A longer
+# bound would let two steps of the read pointer overlap at the pixel
+# side.  The exceptions end at
 # the data pins, so the scan path into the same flops keeps its hold
 # check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to $pointer_first_stages
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_pix]  -to $pointer_first_stages
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks clk_core] -to $pointer_first_stages
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks clk_pix]  -to $pointer_first_stages
 set_false_path -hold -from [get_clocks clk_core] -to $pointer_first_stages
 set_false_path -hold -from [get_clocks clk_pix]  -to $pointer_first_stages
 
 # A FIFO word is written at least two core cycles before the read
 # side sees the synchronized write pointer that covers it, so the
-# word path is bounded to one core period and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
+# word path is bounded to one core period of the grade and has no
+# hold check.
+set_max_delay $core_func_period -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]

@@ -48,7 +48,7 @@ cts: $(STAGE_CTS)
 route: $(STAGE_ROUTE)
 final: $(STAGE_FINAL)
 
-$(STAGE_FLOORPLAN): $(call stamp,floorplan,$(NETLIST_SYNTH) $(SDC) $(FLOW_LIB) $(BLOCK_DIR)/floorplan.tcl) $(RULES)
+$(STAGE_FLOORPLAN): $(call stamp,floorplan,$(NETLIST_SYNTH) $(SDC) $(FLOW_LIB) $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.txt) $(RULES)
 	$(call run_stage,2_floorplan,$(FLOW_DIR)/lib/floorplan.tcl,$(NETLIST_SYNTH),$@)
 
 $(STAGE_PLACE): $(STAGE_FLOORPLAN) $(call stamp,place,$(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan_stitch.tcl)

@@ -7,13 +7,13 @@
 
 VERIFY_DIR    = $(BUILD)/verify
 SCAN_NETLIST ?= $(BUILD)/7_eco/$(DESIGN).v
-BENCH_LOG    ?= build/signoff/$(DESIGN)/bench/run.test=workload,seed=1.log
+BENCH_LOG    ?= build/signoff/$(GRADE)/bench/run.test=workload,seed=1.log
 CHECK_SEED   ?= 1
 
 .PHONY: check-scripts check-scan check-scan-placed check-reset check-reset-rtl check-reset-netlist \
-        check-targets check-scripts-negative pin-table
+        check-targets check-pins check-scripts-negative pin-table pin-list
 
-check-scripts: check-scan check-reset check-targets
+check-scripts: check-scan check-reset check-targets check-pins
 
 # ---------------------------------------------------------------
 # Scan shift through every chain
@@ -42,6 +42,23 @@ check-targets:
 	@mkdir -p $(BUILD)/reports
 	scripts/targets_check --bench-log $(BENCH_LOG) --work $(VERIFY_DIR)/targets \
 	    | tee $(BUILD)/reports/targets.txt
+
+# ---------------------------------------------------------------
+# Pins against release 1.1's list
+# ---------------------------------------------------------------
+# Pin positions are part of the interface since release 1.1. The list
+# is generated once from that release's final layout (make pin-list
+# RELEASE_DEF=...), and both grades must match it.
+PIN_LIST    = flow/rpu/pins.txt
+RELEASE_DEF ?=
+
+check-pins:
+	$(PYTHON) scripts/pin_list.py compare $(PIN_LIST) $(BUILD)/7_eco/$(DESIGN).def
+
+pin-list:
+	test -n "$(RELEASE_DEF)"
+	$(PYTHON) scripts/pin_list.py write $(RELEASE_DEF) $(PIN_LIST) \
+	    --source "the final DEF of release 1.1 (commit 2679893)"
 
 # ---------------------------------------------------------------
 # Pin table of the integration notes
@@ -92,4 +109,7 @@ check-scripts-negative:
 	    $(PIN_DEF) > $(NEGATIVE_DIR)/pin_edge.def
 	$(call expect_failure,pin_edge,$(PYTHON) scripts/pin_table.py $(NEGATIVE_DIR)/pin_edge.def \
 	    --output $(NEGATIVE_DIR)/pin_table.rst,port s_axis_tvalid touches south edge$(,) expected west)
+	sed -E '/^ *- m_axis_tready \+ NET/,/(PLACED|FIXED)/ s/(PLACED|FIXED) \( ([0-9-]+) ([0-9-]+) \)/\1 ( \2 12 )/' \
+	    $(BUILD)/7_eco/$(DESIGN).def > $(NEGATIVE_DIR)/pin_moved.def
+	$(call expect_failure,pin_moved,$(PYTHON) scripts/pin_list.py compare $(PIN_LIST) $(NEGATIVE_DIR)/pin_moved.def,port m_axis_tready moved)
 	@echo "negative: every check failed on its bad input"

@@ -3,25 +3,40 @@
 # ---------------------------------------------------------------
 
 include = "signoff/rpu.limits.toml"
-design  = "design.json"
+name    = "$level"
+design  = "$design_file"
+
+# ---------------------------------------------------------------
+# Grades
+# ---------------------------------------------------------------
+# rpu is the released 943 ps design.  The 870 ps grade signs off as
+# -D level=rpu-1150 -D design_file=build/rpu-1150/design.json, which
+# the Makefile passes with GRADE=rpu-1150.
+
+[vars]
+level       = "rpu"
+design_file = "design.json"
 
 [files]
-synth = "build/rpu/1_synth/rpu.v"
-def   = "build/rpu/7_eco/rpu.def"
-gds   = "build/rpu/7_eco/rpu.gds"
+synth = "build/$level/1_synth/rpu.v"
+def   = "build/$level/7_eco/rpu.def"
+gds   = "build/$level/7_eco/rpu.gds"
 
 # ---------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------
-# One SDC serves both modes and branches on SIGNOFF_MODE.
+# One SDC serves both modes and grades, and branches on SIGNOFF_MODE
+# and RPU_GRADE.
 
 [[mode]]
 name = "func"
 sdc  = ["constraints/rpu.sdc"]
+vars = { RPU_GRADE = "$level" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rpu.sdc"]
+vars = { RPU_GRADE = "$level" }
 
 # ---------------------------------------------------------------
 # Ports without a budget

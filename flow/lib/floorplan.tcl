@@ -50,6 +50,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set taps_per_row [expr {2 + ceil($core_w / (2.0 * $block(tap_distance)))}]
     set tap_estimate [expr {$rows * $taps_per_row * $tap_area}]
 }
+# A die given as numbers replaces the one derived from the netlist.
+if {[llength $block(die_size)] == 2} {
+    lassign $block(die_size) die_w die_h
+    set core_w [expr {$die_w - 2 * $margin}]
+    set core_h [expr {$die_h - 2 * $margin}]
+    puts [format "floorplan: die fixed, starting utilization %.1f%%" \
+        [expr {100.0 * ($cell_area + $macro_area + $tap_estimate) / ($core_w * $core_h)}]]
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_w $die_h $core_w $core_h]
 

@@ -19,21 +19,23 @@ set_placement_padding -masters $padded -left $rules(padding_sites) -right $rules
 global_placement -density $block(place_density)
 
 # Each clock pin goes onto the south edge under the centre of its
-# domain's registers.
-foreach clock [all_clocks] {
-    set port [get_full_name [lindex [get_property $clock sources] 0]]
-    set sum 0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        set box [$inst getBBox]
-        incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr count
+# domain's registers, unless the pins come from a list.
+if {$block(pin_list) eq ""} {
+    foreach clock [all_clocks] {
+        set port [get_full_name [lindex [get_property $clock sources] 0]]
+        set sum 0
+        set count 0
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            set box [$inst getBBox]
+            incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr count
+        }
+        if {$count == 0} { stage_fail "clock $port has no registers" }
+        set x [um [expr {$sum / $count}]]
+        place_pin -pin_name $port -layer $block(pin_layer_v) -location [list $x 0] -force_to_die_boundary
+        puts [format "place: %s pin at x %.2f, centre of %d registers" $port $x $count]
     }
-    if {$count == 0} { stage_fail "clock $port has no registers" }
-    set x [um [expr {$sum / $count}]]
-    place_pin -pin_name $port -layer $block(pin_layer_v) -location [list $x 0] -force_to_die_boundary
-    puts [format "place: %s pin at x %.2f, centre of %d registers" $port $x $count]
 }
 
 # ---------------------------------------------------------------

@@ -122,12 +122,14 @@ for {set chain 0} {$chain < $block(scan_chains)} {incr chain} {
     }
     $scan_out connect $source
 
-    # Scan pins under the ends of their chain
+    # Scan pins under the ends of their chain, unless the pins come from a list
     set first_x [um [lindex [centre [lindex $order 0]] 0]]
     set last_x [um [lindex [centre [lindex $order end]] 0]]
     if {abs($first_x - $last_x) < 2 * $block(pin_pitch)} { set last_x [expr {$first_x + 2 * $block(pin_pitch)}] }
-    place_pin -pin_name "scan_in\[$chain\]" -layer $block(pin_layer_v) -location [list $first_x 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $block(pin_layer_v) -location [list $last_x 0] -force_to_die_boundary
+    if {$block(pin_list) eq ""} {
+        place_pin -pin_name "scan_in\[$chain\]" -layer $block(pin_layer_v) -location [list $first_x 0] -force_to_die_boundary
+        place_pin -pin_name "scan_out\[$chain\]" -layer $block(pin_layer_v) -location [list $last_x 0] -force_to_die_boundary
+    }
     puts "scan_stitch: chain $chain, [llength $order] flops, in at x $first_x, out at x $last_x"
 }
 puts "scan_stitch: $lockups lockup latches"

@@ -183,6 +183,27 @@ proc bus {name width} {
     return $bits
 }
 
+# Places every signal pin where the list has it.
+proc place_listed_pins {path} {
+    set source [open $path]
+    set count 0
+    while {[gets $source line] >= 0} {
+        if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} { continue }
+        lassign $line port layer x0 y0 x1 y1
+        place_pin -pin_name $port -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr count
+    }
+    close $source
+    puts "floorplan: $count pins placed from $path"
+}
+
+if {$block(pin_list) ne ""} {
+    place_listed_pins $block(pin_list)
+    return
+}
+
 set mid_y [expr {$die_h / 2.0}]
 place_edge_pins [concat [bus s_axis_tdata 32] s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tready] west $mid_y $block(pin_pitch)
 place_edge_pins [concat [bus m_axis_tdata 64] m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready] east $mid_y $block(pin_pitch)

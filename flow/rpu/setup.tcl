@@ -29,6 +29,16 @@ set block(pin_layer_v)         M5
 set block(pin_pitch)           0.864
 set block(region_density)      0.45
 
+# The 870 ps grade takes release 1.1's die as fixed numbers and its
+# pins from that release's list, so that it drops into the same slot.
+set block(grade)               [expr {[info exists ::env(RPU_GRADE)] ? $::env(RPU_GRADE) : "rpu"}]
+set block(die_size)            {}
+set block(pin_list)            {}
+if {$block(grade) eq "rpu-1150"} {
+    set block(die_size)        {293.76 146.88}
+    set block(pin_list)        flow/rpu/pins.txt
+}
+
 # ---------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------
