@@ -214,6 +214,7 @@ signoff: eco $(DESIGN_JSON)
 	exit $$status
 
 HANDOFF := build/handoff/$(GRADE)
+STA     ?= sta
 
 views: eco
 	rm -rf $(HANDOFF)
@@ -224,9 +225,55 @@ views: eco
 	cp $(BUILD)/7_eco/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_fast.lib
 	cp $(BUILD)/7_eco/$(DESIGN).v        $(HANDOFF)/$(DESIGN).v
 	cp $(BUILD)/7_eco/$(DESIGN).spef     $(HANDOFF)/$(DESIGN).spef
-	cp $(SDC)                              $(HANDOFF)/$(DESIGN).sdc
+	for mode in func shift; do \
+	  HANDOFF_NETLIST=$(BUILD)/7_eco/$(DESIGN).v HANDOFF_SPEF=$(BUILD)/7_eco/$(DESIGN).spef \
+	    RPU_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$(GRADE)_$$mode.sdc \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/handoff_sdc.tcl > $(BUILD)/logs/handoff_sdc_$$mode.log 2>&1 \
+	    || { grep -E "handoff_sdc|Error" $(BUILD)/logs/handoff_sdc_$$mode.log | tail -5; exit 1; }; \
+	  grep "handoff_sdc:" $(BUILD)/logs/handoff_sdc_$$mode.log; \
+	done
 
-.PHONY: abstract-compare
+# ---------------------------------------------------------------
+# Hand-off SDC read back
+# ---------------------------------------------------------------
+# Each hand-off SDC is timed in a session with a bare environment, on
+# sign-off's netlist and parasitics of the same layout and the kit's
+# Liberty, one mode and corner a session, and compared with the slack
+# that sign-off reported.  Needs make views and a sign-off run.
+SDC_READBACK     := $(BUILD)/sdc_readback
+SDC_READBACK_RUN ?= $(STA) -no_init -no_splash -exit -threads 2
+SIGNOFF_OUT      ?= build/signoff/$(GRADE)
+
+.PHONY: sdc-readback sdc-readback-negative abstract-compare
+
+sdc-readback:
+	test -f $(SIGNOFF_OUT)/report.json
+	rm -rf $(SDC_READBACK)
+	mkdir -p $(SDC_READBACK)
+	for mode in func shift; do for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(LIB_SLOW)";; TT) libs="$(LIB_TYP)";; FF) libs="$(LIB_FAST)";; esac; \
+	  env -i PATH="$$PATH" HOME=$(CURDIR)/$(SDC_READBACK) \
+	    READBACK_LIBS="$$libs $(MACRO_LIB)" READBACK_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	    READBACK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef READBACK_SDC=$(HANDOFF)/$(GRADE)_$$mode.sdc \
+	    READBACK_OUT=$(SDC_READBACK)/$$mode.$$corner.txt \
+	    $(SDC_READBACK_RUN) scripts/sdc_readback.tcl > $(SDC_READBACK)/$$mode.$$corner.log 2>&1 & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then grep -h "sdc_readback:" $(SDC_READBACK)/*.log; exit 1; fi
+	python3 scripts/sdc_compare.py $(SIGNOFF_OUT)/report.json $(SDC_READBACK) | tee $(SDC_READBACK)/compare.rpt
+
+# The comparison against a read-back whose functional setup slack at SS
+# is moved by 5 ps, which no reference register explains.
+sdc-readback-negative:
+	test -f $(SDC_READBACK)/compare.rpt
+	rm -rf $(SDC_READBACK)/negative
+	mkdir -p $(SDC_READBACK)/negative
+	cp $(SDC_READBACK)/*.txt $(SDC_READBACK)/*.rpt $(SDC_READBACK)/negative/
+	awk '$$1 == "setup_ps" { $$2 = $$2 + 5 } { print }' $(SDC_READBACK)/func.SS.txt > $(SDC_READBACK)/negative/func.SS.txt
+	status=0; python3 scripts/sdc_compare.py $(SIGNOFF_OUT)/report.json $(SDC_READBACK)/negative \
+	  > $(SDC_READBACK)/negative/compare.log || status=$$?; test $$status -eq 1
+	grep -q "^func   SS     setup .* unexplained" $(SDC_READBACK)/negative/compare.log
+	@echo "sdc-readback-negative: the comparison failed on a moved slack"
 
 # The grade's abstract against the released design's, which must be
 # built beside it (make eco GRADE=rpu).
