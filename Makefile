@@ -154,6 +154,7 @@ $(SYNTH_NETLIST): $(call stamp,synth,design.json $(RTL_FILES) $(SDC) tools/synth
 -include tools/verify.mk
 -include tools/proofs.mk
 -include scripts/checks.mk
+-include scripts/chip_trial.mk
 
 # ---------------------------------------------------------------
 # Equivalence and early sign-off
