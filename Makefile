@@ -245,7 +245,7 @@ SDC_READBACK     := $(BUILD)/sdc_readback
 SDC_READBACK_RUN ?= $(STA) -no_init -no_splash -exit -threads 2
 SIGNOFF_OUT      ?= build/signoff/$(GRADE)
 
-.PHONY: sdc-readback sdc-readback-negative abstract-compare
+.PHONY: sdc-readback sdc-readback-negative path-groups abstract-compare
 
 sdc-readback:
 	test -f $(SIGNOFF_OUT)/report.json
@@ -262,6 +262,19 @@ sdc-readback:
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	if [ $$status -ne 0 ]; then grep -h "sdc_readback:" $(SDC_READBACK)/*.log; exit 1; fi
 	python3 scripts/sdc_compare.py $(SIGNOFF_OUT)/report.json $(SDC_READBACK) | tee $(SDC_READBACK)/compare.rpt
+
+# Worst setup path of each path group that the run records follow, at
+# SS in the functional mode, from the same inputs as the read-back
+path-groups:
+	test -f $(SIGNOFF_OUT)/parasitics/SS.spef
+	@mkdir -p $(SDC_READBACK)
+	env -i PATH="$$PATH" HOME=$(CURDIR)/$(SDC_READBACK) \
+	  READBACK_LIBS="$(LIB_SLOW) $(MACRO_LIB)" READBACK_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	  READBACK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef READBACK_SDC=$(HANDOFF)/$(GRADE)_func.sdc \
+	  GROUPS_OUT=$(SDC_READBACK)/path_groups.rpt \
+	  $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/path_groups.tcl > $(SDC_READBACK)/path_groups.log 2>&1 \
+	  || { grep "path_groups:" $(SDC_READBACK)/path_groups.log; exit 1; }
+	@cat $(SDC_READBACK)/path_groups.rpt
 
 # The comparison against a read-back whose functional setup slack at SS
 # is moved by 5 ps, which no reference register explains.
