@@ -23,7 +23,9 @@ terms and 8 right-hand-side terms of an 8 x 8 normal-equation system and
 solves it.
 
 The block is one flat ASAP7 design with eight 256 x 128 SRAM macros, timed
-at 943 ps (1.06 GHz) on ``clk_core`` and 2,500 ps on ``clk_pix``. The
+at 943 ps (1.06 GHz) on ``clk_core`` and 2,500 ps on ``clk_pix``. A faster
+grade of the same RTL, ``rpu-1150``, runs ``clk_core`` at 870 ps
+(1.15 GHz) in the same outline and on the same pins (section 10). The
 ports, packet formats and reset behaviour are given in the interface
 specification. This document gives the units, the arithmetic, the
 memories, the clocks and the physical plan.
@@ -382,9 +384,11 @@ The two clocks are asynchronous to each other and enter on the south edge.
 ==========  ===========  ============  =============  ==================================
 Clock       func period  shift period  Uncertainty    Domain
 ==========  ===========  ============  =============  ==================================
-clk_core    943 ps       10 ns         28 / 8 ps      Everything after the FIFO read side
+clk_core    943 ps (a)   10 ns         28 / 8 ps      Everything after the FIFO read side
 clk_pix     2,500 ps     10 ns         75 / 8 ps      Input register and FIFO write side
 ==========  ===========  ============  =============  ==================================
+
+(a) 870 ps in the grade ``rpu-1150``.
 
 The modes are ``func`` and ``shift``. In ``func`` the scan controls are
 held at 0 by case analysis. In ``shift`` both clocks run at 100 MHz,
@@ -529,8 +533,13 @@ Pins                                                       Edge
 =========================================================  =====
 
 Each clock pin is moved after the first global placement to the south
-edge under the centre of its domain's registers. The integration notes
-give every pin's position.
+edge under the centre of its domain's registers, and each scan pin under
+the end of its chain after the stitch. The pin positions of release 1.1
+are part of the interface from then on: ``flow/rpu/pins.txt`` lists them,
+written by ``scripts/pin_list.py`` from that release's final layout, and
+the grade places its pins from the list. ``make check-pins`` compares the
+final pins of either design with the list. The integration notes give
+every pin's position.
 
 7.5 Power grid
 --------------
@@ -630,7 +639,10 @@ inputs have 1,500 ps less uncertainty after their 1,000 ps input delay on
 clk_pix. The east outputs have 473 ps less uncertainty after their 470 ps
 output delay on clk_core, and ``m_axis_tready`` uses the same 473 ps to
 reach the output load enable. The crossings and the asynchronous reset
-inputs are bounded by one clk_core period (943 ps).
+inputs are bounded by one clk_core period of the grade (943 ps, or 870 ps
+in ``rpu-1150``), because the read pointer can step in every clk_core
+cycle and a longer bound would let two of its steps overlap at the pixel
+side.
 
 SLVT cells are held to 28% of instances and LVT is unrestricted. The
 clk_core skew is held to 80 ps. The static IR drop is held to 2% per rail
@@ -658,3 +670,30 @@ DRC and LVS. The project's own scripts cover the scan shift through every
 chain, the four-state reset simulation, the manufacturability rule report,
 and the targets that sign-off does not measure (utilization, clock skew,
 SLVT share, cell count and the latency identity).
+
+10 Speed grade
+==============
+
+The grade ``rpu-1150`` is the same RTL with ``clk_core`` at 870 ps
+(1.15 GHz). Everything else in this specification holds unchanged: the
+uncertainties, the 5% derate and 10% on the SRAMs, the 1,000 ps west
+input delay on clk_pix and the 470 ps east output delay on clk_core,
+which stay absolute because the neighbours' wires do not shrink with the
+clock, the skew and SLVT limits, the IR drop limit at the grade's own
+power, the shift mode at 100 MHz, and the cycle schedule of section 6
+(frame latency 535,916 cycles, 466 us at 870 ps, and an interval of
+4 cycles). The constraints take the grade from ``RPU_GRADE``, and every
+bound that stands for the clk_core period follows it (section 8).
+
+The grade drops into release 1.1's slot. Its die and core are taken as
+the fixed numbers of section 7.1 and are not derived from its own
+netlist, its pins are placed from the list of section 7.4, and its
+reserved M6 and M7 tracks and M8 and M9 supply pins are those of the
+released design, so that its LEF abstract equals release 1.1's. Its
+synthesis at 870 ps grows the cell area by 121 um2, which starts the
+fixed core at 51.8% against the 52% target. The rest of the speed comes
+from sizing, threshold swaps, placement and the clock tree.
+
+Each grade builds in its own folder (``make GRADE=rpu-1150``) and signs
+off under its own name, so the released design's recorded figures and
+open items stay apart from the grade's.

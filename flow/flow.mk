@@ -152,8 +152,10 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/congestion.log
 
 # The README's picture, drawn from the ECO database and reduced in size
+LAYOUT_PICTURE ?= runs/layout.png
+
 layout-picture:
 	@mkdir -p $(BUILD)/pictures
 	STAGE_DEF=$(BUILD)/7_eco/$(DESIGN).def PICTURE=$(BUILD)/pictures/7_eco.png \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > /dev/null
-	convert $(BUILD)/pictures/7_eco.png -resize 700x -colors 64 runs/layout.png
+	convert $(BUILD)/pictures/7_eco.png -resize 700x -colors 64 $(LAYOUT_PICTURE)

@@ -42,6 +42,9 @@ R22   r16_hold_and_regions         sign-off    +28.8 s   0       +6.1 s      1  
                                    (e)
 R23   r23_closing                  sign-off    +28.8 s   0       +6.1 s      1         0      23,646 um2
 R24   r24_release                  sign-off    +28.8 s   0       +6.1 s      1         0      23,646 um2
+R25   r25_grade (f)                sign-off    +21.4 s   0       +6.4 s      5         0      23,629 um2
+                                   (e)
+R26   r25_grade (f)                sign-off    +10.2 s   0       +7.3 s      4         0      23,611 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
@@ -54,4 +57,5 @@ layout. (d) Stopped in the ECO stage, whose detailed placement failed its
 padding check. The figures are the route stage's for R16 and R17 and
 those of the ECO's functional pass for R18, R19 and R21. (e) The sign-off
 command's slack and electrical checks only. The DRC count from R16 on is
-the router's.
+the router's. (f) The grade ``rpu-1150``, with clk_core at 870 ps, built
+in its own folder. Its WNS is against the 870 ps period.
