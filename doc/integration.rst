@@ -14,10 +14,14 @@ Licancabur-RPU integration notes
 (``VDD``, ``VSS``). It owns M1 to M7 over its area except every fifth M6
 and M7 track, which is left open for the SoC's own routing. M8 and M9
 carry the block's supply straps, which are also its supply pins. The
-block is signed off (run R23), and the README gives its status.
+block is signed off (run R23), and the README gives its status. It comes
+in two grades of the same RTL, outline and pins: ``rpu`` with
+``clk_core`` at 943 ps and ``rpu-1150`` at 870 ps. The two share one LEF
+abstract (``make abstract-compare`` found them equal byte for byte, run
+R26) and differ in their timing views, netlist, parasitics and SDC.
 
-``make views`` writes the hand-off views listed in the table below into
-``build/handoff``.
+``make views`` writes the hand-off views of the grade that ``GRADE``
+selects, listed in the table below, into ``build/handoff/GRADE``.
 
 =================  ===========================  ==============================================
 View               File                         Content
@@ -28,14 +32,30 @@ Timing, slow       ``rpu_slow.lib``             SS, 0.63 V, 100 C, func mode
 Timing, fast       ``rpu_fast.lib``             FF, 0.77 V, 0 C, func mode
 Netlist            ``rpu.v``                    Gate-level netlist of the final layout
 Parasitics         ``rpu.spef``                 Extracted parasitics of the final layout
-Constraints        ``rpu.sdc``                  Both modes, chosen by ``RPU_MODE`` (func, shift)
+Constraints        ``GRADE_func.sdc``           Functional mode of the grade, self-contained
+Constraints        ``GRADE_shift.sdc``          Scan shift mode of the grade, self-contained
 =================  ===========================  ==============================================
+
+Each hand-off SDC holds the clocks with the grade's period, the
+uncertainties, the derates, the port delays with their reference and
+every exception with its reason, and reads no file or variable outside
+itself. The port budgets count from the mean clock arrival of section
+4.1, so each SDC names the register whose clock arrival lies nearest that
+mean at all three corners as the delays' reference pin. Timed on the
+final layout, the SDCs give the sign-off command's slack within 1 ps at
+every mode and corner except the functional setup at TT, whose worst path
+starts at ``m_axis_tready``: there the named register is clocked 1.3 to
+1.9 ps away from the register that sign-off takes at that corner
+(``make sdc-readback``, runs R23 and R26). The views are written from the
+constraints without the port driving cells.
 
 The abstract leaves the reserved tracks open. It is written from the
 final DEF by ``flow/lib/abstract.tcl``, which obstructs M1 to M7 over the
 whole block less a slot on every reserved M6 and M7 track and a notch
 around each pin, and gives the M8 and M9 straps as the supply pins. The
-read-back of the views is recorded in ``runs/views_readback.rst``.
+read-back of the views is recorded in ``runs/views_readback.rst``, and
+a trial chip that routes over the abstract on the reserved tracks and
+joins its supply pins in ``runs/chip_trial.rst``.
 
 The tables of sections 2 and 6 are generated from the final DEF by
 ``scripts/pin_table.py``, which fails when a port is missing, unplaced or
@@ -56,7 +76,11 @@ boundary, on M4 at the west and east edges and on M5 at the south edge,
 and the stream pins are spaced 0.864 um apart. Each clock pin is moved after the first global placement to
 the centre of its domain's registers, and each ``scan_in`` and
 ``scan_out`` pin to the ends of its chain, so these positions follow the
-placement of each layout.
+placement of each layout. From release 1.1 on these positions are part
+of the interface: ``flow/rpu/pins.txt`` lists every signal pin of that
+release's final layout, the grade ``rpu-1150`` places its pins from the
+list, and ``make check-pins`` compares the final pins of either grade
+with it.
 
 .. include:: pin_table.rst
    :start-after: .. signal-pins
@@ -104,13 +128,13 @@ The table below gives the figures of the closing sign-off run (R23).
 Sign-off computes the power at the typical corner, and the percentage is
 of its 0.7 V supply.
 
-==============================  =================  =====
-Figure                          Value              Run
-==============================  =================  =====
-Workload power                  73.5 mW            R23
-IR drop, VDD                    6.42 mV (0.92%)    R23
-IR drop, VSS                    8.12 mV (1.16%)    R23
-==============================  =================  =====
+==============================  =================  =====  =================  =====
+Figure                          rpu                Run    rpu-1150           Run
+==============================  =================  =====  =================  =====
+Workload power                  73.5 mW            R23    77.0 mW            R26
+IR drop, VDD                    6.42 mV (0.92%)    R23    6.82 mV (0.97%)    R26
+IR drop, VSS                    8.12 mV (1.16%)    R23    8.44 mV (1.21%)    R26
+==============================  =================  =====  =================  =====
 
 4 Clocks and resets
 ===================
@@ -126,21 +150,26 @@ the uncertainty. Both clocks must run freely during and after a reset.
 ============  =============  ============  ===========  ==========
 Clock         func period    shift period  Setup unc.   Hold unc.
 ============  =============  ============  ===========  ==========
-``clk_core``  943 ps         10 ns         28 ps        8 ps
+``clk_core``  943 ps (a)     10 ns         28 ps        8 ps
 ``clk_pix``   2,500 ps       10 ns         75 ps        8 ps
 ============  =============  ============  ===========  ==========
+
+(a) 870 ps in the grade ``rpu-1150``.
 
 The clk_core skew inside the block is held to 80 ps. The clock trees are
 the block's own, and the port budgets of section 5 are counted from the
 mean clock arrival at the block's registers, which the table below gives
-as the sign-off command measured it on the R23 layout.
+as the sign-off command measured it on the R23 layout of ``rpu`` and the
+R26 layout of ``rpu-1150``.
 
-============  ==========  ==========  ==========
-Clock         SS          TT          FF
-============  ==========  ==========  ==========
-``clk_core``  321.8 ps    234.4 ps    184.0 ps
-``clk_pix``   153.2 ps    112.2 ps    88.2 ps
-============  ==========  ==========  ==========
+========================  ==========  ==========  ==========
+Clock                     SS          TT          FF
+========================  ==========  ==========  ==========
+``clk_core``, rpu         321.8 ps    234.4 ps    184.0 ps
+``clk_pix``, rpu          153.2 ps    112.2 ps    88.2 ps
+``clk_core``, rpu-1150    296.2 ps    212.5 ps    164.7 ps
+``clk_pix``, rpu-1150     154.4 ps    113.5 ps    89.6 ps
+========================  ==========  ==========  ==========
 
 4.2 Resets
 ----------
@@ -154,7 +183,8 @@ least 4 cycles of its own clock with that clock running, and both clocks
 must run while either reset is released.
 
 A reset port reaches its synchronizers and the two handshake flops
-within a bound of one clk_core period (943 ps) and has no hold check.
+within a bound of one clk_core period of the grade (943 ps, or 870 ps in
+``rpu-1150``) and has no hold check.
 
 The table below sums up what a reset of one domain alone does. The
 interface specification, section 4, gives the full rules, with the cycle

@@ -10,8 +10,8 @@ R15 Release 1.0 sign-off, SIGNOFF PASS
 1 Run
 =====
 
-Release 1.0 is commit 1cb686d, tagged ``v1.0``. A fresh clone checked out
-at the tag, with an empty build folder, ran
+Release 1.0 is commit 1cb686d. A fresh clone checked out
+at that commit, with an empty build folder, ran
 ``make signoff SIGNOFF_FLAGS=--record`` once, with 8 threads: synthesis,
 the whole flow to the ECO stage, the sign-off command and the own checks,
 in 52.7 minutes. Beside R14 it carries the bench run
@@ -76,7 +76,7 @@ In the same clone, ``make views-readback`` built the six views from the
 release layout and read them back without a mismatch, and
 ``make power-share`` gave 52.0 mW over a window of the workload run
 (``views_readback.rst``). CI (``.ci/run`` with an empty HOME, 4 threads)
-passed all 8 steps on the tagged commit in 15.4 minutes.
+passed all 8 steps on the release commit in 15.4 minutes.
 
 4 Not checked
 =============

@@ -10,7 +10,7 @@ R24 Release 1.1 sign-off, SIGNOFF PASS
 1 Run
 =====
 
-Release 1.1 is commit 2679893, tagged ``v1.1``. A fresh clone of that
+Release 1.1 is commit 2679893. A fresh clone of that
 commit, beside the locked limits and with an empty build folder, ran
 ``make signoff SIGNOFF_FLAGS=--record`` once, with 8 threads:
 synthesis, the whole flow to the ECO stage, the sign-off command and the

@@ -14,7 +14,7 @@ The hand-off views were first made and read back on a copy of the R07
 layout (ECO stage of the flow of commit dc93fed, DEF SHA-256 starting
 1e62e49a02661f15), before closure. They were made and read back again
 with ``make views-readback`` from the layout of release 1.0, in the clean
-checkout of tag ``v1.0`` whose sign-off is run R15, and once more from
+checkout of commit 1cb686d whose sign-off is run R15, and once more from
 the layout of the closing run R23, in its clone. The figures below are
 those of R23 where a section does not name another layout. The steps
 and the tools that ran them are given in the table below.
@@ -209,7 +209,8 @@ without the idle input and output phases of the whole run.
 7 Not run
 =========
 
-* The abstract was not tried in a chip-level route across the block, so
-  the open slots are shown by the shape check and the read-back alone.
+* This read-back did not route across the block. A trial chip did so
+  later on release 1.1's abstract, over the reserved M6 and M7 tracks
+  with router DRC 0 (``chip_trial.rst``).
 * The SRAM estimate of the timing views covers port arcs and each
   clock's worst path. Pulse-width arcs were not traced.
