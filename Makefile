@@ -25,6 +25,8 @@ export BUILD     := build/$(GRADE)
 
 CORE_PERIOD_NS_rpu      := 0.943
 CORE_PERIOD_NS_rpu-1150 := 0.870
+CORE_PERIOD_PS_rpu      := 943
+CORE_PERIOD_PS_rpu-1150 := 870
 
 # ---------------------------------------------------------------
 # Kit
@@ -312,14 +314,14 @@ POWER    := $(BUILD)/power
 views-readback: views
 	rm -rf $(READBACK)
 	mkdir -p $(READBACK)
-	VIEWS_DIR=$(HANDOFF) READBACK_DIR=$(READBACK) $(VIEWER) -no_init -no_splash -exit -threads $(THREADS) \
+	VIEWS_DIR=$(HANDOFF) READBACK_DIR=$(READBACK) READBACK_CORE_PERIOD_PS=$(CORE_PERIOD_PS_$(GRADE)) $(VIEWER) -no_init -no_splash -exit -threads $(THREADS) \
 	  scripts/views_readback.tcl > $(READBACK)/readback.log 2>&1 || { grep views_readback $(READBACK)/readback.log; exit 1; }
 	$(or $(PYTHON_EXE),python3) scripts/views_readback.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).gds \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt $(READBACK)/readback_gds.rpt
 	@cat $(READBACK)/readback.rpt $(READBACK)/readback_gds.rpt
 
-power-share: eco
-	python3 scripts/power_share.py $(BUILD)/7_eco/$(DESIGN).v $(POWER)
+power-share: eco $(DESIGN_JSON)
+	python3 scripts/power_share.py $(BUILD)/7_eco/$(DESIGN).v $(POWER) --design $(DESIGN_JSON)
 	POWER_DEF=$(BUILD)/7_eco/$(DESIGN).def POWER_SPEF=$(BUILD)/7_eco/$(DESIGN).spef POWER_SAIF=$(POWER)/activity.saif \
 	  POWER_SCOPE=rpu_tb/dut REPORT=$(POWER)/power_share.rpt \
 	  $(VIEWER) -no_init -no_splash -exit -threads $(THREADS) scripts/power_share.tcl > $(POWER)/power.log 2>&1 \

@@ -3,6 +3,7 @@
 # power_share.py  Workload activity of the final netlist
 # ---------------------------------------------------------------
 # Usage: scripts/power_share.py NETLIST WORK [--from-ns N] [--to-ns N]
+# [--design DESIGN_JSON]
 # Takes the simulator command from VERIFY_SIM_ACTIVITY and writes
 # WORK/activity.saif. Exits 2 when the activity cannot be made.
 
@@ -35,12 +36,13 @@ def main():
     parser.add_argument("--from-ns", type=float, default=30000.0)
     parser.add_argument("--to-ns", type=float, default=130000.0)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--design", default="design.json")
     options = parser.parse_args()
 
     template = os.environ.get("VERIFY_SIM_ACTIVITY", "")
     if not template:
         give_up("VERIFY_SIM_ACTIVITY is not set (the simulator command comes from the tools include)")
-    with open(os.path.join(ROOT, "design.json")) as design_file:
+    with open(os.path.join(ROOT, options.design)) as design_file:
         design = json.load(design_file)
     bench = design["bench"]
     workload = next((run for run in bench["plusargs"] if "test=workload" in run), None)

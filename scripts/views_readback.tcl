@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------
 # views_readback.tcl  Hand-off LEF and Liberty placed in a top
 # ---------------------------------------------------------------
-# Usage: VIEWS_DIR=build/handoff READBACK_DIR=... (with the flow's
-# environment) openroad -exit scripts/views_readback.tcl
+# Usage: VIEWS_DIR=build/handoff/GRADE READBACK_DIR=...
+# READBACK_CORE_PERIOD_PS=943 (with the flow's environment) openroad -exit
+# scripts/views_readback.tcl
 # Exits 1 on a mismatch, and 2 when it cannot check.
 
 set problems {}
@@ -248,7 +249,7 @@ if {[catch {check_placement -verbose} message]} {
 # Boundary timing through the model
 # ---------------------------------------------------------------
 set_cmd_units -time ps
-create_clock -name clk_core -period 943 [get_ports clk_core]
+create_clock -name clk_core -period $::env(READBACK_CORE_PERIOD_PS) [get_ports clk_core]
 create_clock -name clk_pix -period 2500 [get_ports clk_pix]
 set_clock_groups -asynchronous -group clk_core -group clk_pix
 
