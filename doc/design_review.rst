@@ -107,7 +107,9 @@ L1    medium    A pixel reset while a complete frame waits in the   The ingest r
 The plan of the 870 ps grade ``rpu-1150`` was reviewed in the same way
 before its first run. Its findings are listed in the table below. A run
 named in the last column is recorded in ``runs/``, R26 in
-``runs/r25_grade.rst``.
+``runs/r25_grade.rst`` and the release runs R28 to R30 in
+``runs/r27_release.rst``. R28 and R30 repeat R26's layout bit for bit and
+passed the same checks.
 
 ====  ========  ==================================================  ========================================================  ==================================================
 No.   Severity  Failing case                                        Fix                                                       Covered by
@@ -116,18 +118,20 @@ G1    high      ``m_axis_tready`` to the output load enable gets    The port's b
                 372 ps from the mean clk_core arrival at 870 ps,    tree, sized and in SLVT where needed. Clocking the        overall). ``make path-groups``: the tready path
                 and release 1.1's path needs about 390 ps           output registers late was held in reserve                 at +39.5 ps, 260.1 ps from the port against
                                                                                                                               300.6 ps in release 1.1, R26
-G2    high      The FIFO pointer, word and reset bounds stay at     Every bound that stands for the clk_core period is       Constraints as sign-off read them, all four
-                943 ps in the grade, which lets two read-pointer    derived from the grade's period, and each grade's        bounds at 0.870 ns (``max_delays_ns``), R26.
-                steps overlap at the pixel side                     hand-off SDC is written with its own period              Hand-off SDCs of both grades read back and
+G2    high      The FIFO pointer, word and reset bounds stay at     Every bound that stands for the clk_core period is        Constraints as sign-off read them, all four
+                943 ps in the grade, which lets two read-pointer    derived from the grade's period, and each grade's         bounds at 0.870 ns (``max_delays_ns``), R26.
+                steps overlap at the pixel side                     hand-off SDC is written with its own period               Hand-off SDCs of both grades read back and
                                                                                                                               compared, R26 and release 1.1's layout
-G3    medium    A new synthesis at 870 ps resizes the die out of    The grade takes release 1.1's die and core as fixed      Targets check of the grade (starting utilization
-                release 1.1's slot, or pushes the starting          numbers, and its synthesis may grow by about 500 um2     51.9%), R26. Synthesis growth 121.4 um2. Pin
+G3    medium    A new synthesis at 870 ps resizes the die out of    The grade takes release 1.1's die and core as fixed       Targets check of the grade (starting utilization
+                release 1.1's slot, or pushes the starting          numbers, and its synthesis may grow by about 500 um2      51.9%), R26. Synthesis growth 121.4 um2. Pin
                 utilization past 53% on a fixed die                 at most                                                   comparison and byte-equal LEF abstract, R26
-G4    medium    Useful skew on the solver's held registers takes    Skewed groups are stitched together in their chains,     No useful skew used. Hold at FF in both modes
-                the same amount from the scan-in hold of the next   hold is checked at FF in both modes at every step, and   +7.3 ps, scan shift through all eight chains of
-                flop in each chain (+6.1 ps at FF)                  the held-to-held path is restructured or sized           the grade's netlist, R26
-G5    high      With one sign-off name the grade's record and open  The grade signs off as ``rpu-1150`` in its own folder,   Separate records and build folders, the released
-                rows overwrite or cover the released design's; a    pins come from a list that only the grade applies, and   design's netlist and DEF rebuilt bit for bit
-                pin list moves the released design; an RTL change   an RTL change would be made once and both designs        after the grade's changes (SHA-256 as R23), pin
-                resynthesizes it                                    signed off again. No RTL change was needed               comparison of both designs
+G4    medium    Useful skew on the solver's held registers takes    Skewed groups are stitched together in their chains,      No useful skew used. Hold at FF in both modes
+                the same amount from the scan-in hold of the next   hold is checked at FF in both modes at every step, and    +7.3 ps, scan shift through all eight chains of
+                flop in each chain (+6.1 ps at FF)                  the held-to-held path is restructured or sized            the grade's netlist, R26
+G5    high      With one sign-off name the grade's record and open  The grade signs off as ``rpu-1150`` in its own folder,    Separate records and build folders, the released
+                rows overwrite or cover the released design's; a    pins come from a list that only the grade applies, and    design's netlist and DEF rebuilt bit for bit
+                pin list moves the released design; an RTL change   an RTL change would be made once and both designs         after the grade's changes (SHA-256 as R23), pin
+                resynthesizes it                                    signed off again. No RTL change was needed                comparison of both designs. Release runs R29
+                                                                                                                              (``rpu``, record check against R23's figures)
+                                                                                                                              and R30 (``rpu-1150``) from one clean commit
 ====  ========  ==================================================  ========================================================  ==================================================

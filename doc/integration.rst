@@ -14,8 +14,8 @@ Licancabur-RPU integration notes
 (``VDD``, ``VSS``). It owns M1 to M7 over its area except every fifth M6
 and M7 track, which is left open for the SoC's own routing. M8 and M9
 carry the block's supply straps, which are also its supply pins. The
-block is signed off (run R23), and the README gives its status. It comes
-in two grades of the same RTL, outline and pins: ``rpu`` with
+block is signed off, in release 1.2 (commit 7c5da9e, runs R29 and R30),
+and the README gives its status. It comes in two grades of the same RTL, outline and pins: ``rpu`` with
 ``clk_core`` at 943 ps and ``rpu-1150`` at 870 ps. The two share one LEF
 abstract (``make abstract-compare`` found them equal byte for byte, run
 R26) and differ in their timing views, netlist, parasitics and SDC.

@@ -19,7 +19,9 @@ starting ``7a59e3fd81731d33``), written by ``flow/lib/abstract.tcl``.
 result in one session of the router, started by
 ``make chip-trial THREADS=4 CHIP_LEF=...`` (``scripts/chip_trial.mk``).
 The run recorded here took 1.2 s, and its results are in
-``build/chip_trial/``.
+``build/chip_trial/``. The same trial on the abstracts of both grades of
+release 1.2 (commit 7c5da9e), which are equal to release 1.1's byte for
+byte, gave the same figures.
 
 The figures of the run are given in the table below.
 

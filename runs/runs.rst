@@ -45,6 +45,11 @@ R24   r24_release                  sign-off    +28.8 s   0       +6.1 s      1  
 R25   r25_grade (f)                sign-off    +21.4 s   0       +6.4 s      5         0      23,629 um2
                                    (e)
 R26   r25_grade (f)                sign-off    +10.2 s   0       +7.3 s      4         0      23,611 um2
+R27   r27_release                  sign-off    --        --      --          1         0      23,646 um2
+                                   (g)
+R28   r27_release (f)              sign-off    +10.2 s   0       +7.3 s      4         0      23,611 um2
+R29   r27_release                  sign-off    +28.8 s   0       +6.1 s      1         0      23,646 um2
+R30   r27_release (f)              sign-off    +10.2 s   0       +7.3 s      4         0      23,611 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
@@ -58,4 +63,6 @@ padding check. The figures are the route stage's for R16 and R17 and
 those of the ECO's functional pass for R18, R19 and R21. (e) The sign-off
 command's slack and electrical checks only. The DRC count from R16 on is
 the router's. (f) The grade ``rpu-1150``, with clk_core at 870 ps, built
-in its own folder. Its WNS is against the 870 ps period.
+in its own folder. Its WNS is against the 870 ps period. (g) The
+sign-off command refused ``--record`` with ``--release`` and ran no
+check. Its layout is R23's.
