@@ -57,6 +57,16 @@ The own checks that follow all passed::
    targets_check: PASS (8 of 8 targets met)
    pin_list: PASS: 126 pins of build/rpu-1150/7_eco/rpu.def equal flow/rpu/pins.txt
 
+The pin comparison was seen to fail once on a broken input:
+``make check-scripts-negative``, run on the released design's layout in
+the development tree before R26, moved ``m_axis_tready`` to the die's
+corner in a copy of the final DEF, and the comparison failed on it as on
+every other broken input of that target::
+
+   negative: pin_moved
+       pin_list: port m_axis_tready moved: 293.676 0.000 293.760 0.024, listed 293.676 102.384 293.760 102.408
+   negative: every check failed on its bad input
+
 ``make abstract-compare`` found the grade's LEF abstract equal to the
 released design's, byte for byte, and ``make sdc-readback`` timed the
 grade's hand-off SDCs within 1 ps of sign-off at every mode and corner
