@@ -6,7 +6,7 @@ FLOW_DIR  = flow
 BLOCK_DIR = flow/$(DESIGN)
 RULES     = $(BUILD)/rules/rules.tcl
 TRACKS    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
-FLOW_LIB  = $(addprefix $(FLOW_DIR)/lib/,load.tcl util.tcl floorplan.tcl pdn.tcl scan_swap.tcl) $(BLOCK_DIR)/setup.tcl
+FLOW_LIB  = $(addprefix $(FLOW_DIR)/lib/,load.tcl util.tcl floorplan.tcl pdn.tcl scan_swap.tcl spares.tcl spare_grid.tcl) $(BLOCK_DIR)/setup.tcl
 VIEWER   ?= openroad
 GDS_MERGE ?= klayout -zz
 

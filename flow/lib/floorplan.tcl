@@ -117,6 +117,11 @@ puts "floorplan: $reserved_count reserved tracks blocked"
 source $::env(FLOW_DIR)/lib/scan_swap.tcl
 
 # ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+source $::env(FLOW_DIR)/lib/spares.tcl
+
+# ---------------------------------------------------------------
 # Checks and results
 # ---------------------------------------------------------------
 check_macros

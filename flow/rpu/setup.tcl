@@ -29,15 +29,12 @@ set block(pin_layer_v)         M5
 set block(pin_pitch)           0.864
 set block(region_density)      0.45
 
-# The 870 ps grade takes release 1.1's die as fixed numbers and its
-# pins from that release's list, so that it drops into the same slot.
+# Both designs take release 1.1's die as fixed numbers and every signal
+# pin from that release's list, so that the spare cells, which move the
+# placement and the chains, move no pin.
 set block(grade)               [expr {[info exists ::env(RPU_GRADE)] ? $::env(RPU_GRADE) : "rpu"}]
-set block(die_size)            {}
-set block(pin_list)            {}
-if {$block(grade) eq "rpu-1150"} {
-    set block(die_size)        {293.76 146.88}
-    set block(pin_list)        flow/rpu/pins.txt
-}
+set block(die_size)            {293.76 146.88}
+set block(pin_list)            flow/rpu/pins.txt
 
 # ---------------------------------------------------------------
 # Power grid
@@ -62,6 +59,41 @@ set block(lockup_master)       DLLx1_ASAP7_75t_R
 set block(scan_en_buffer)      BUFx6f_ASAP7_75t_R
 set block(scan_en_fanout)      12
 set block(port_buffer)         BUFx4_ASAP7_75t_R
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# A 10 x 5 grid of islands over the core, about 29 um apart, keeps every
+# standard cell within 40 um of one, the corners of the macro row
+# included. Channel islands hold the reduced mix.
+set block(spare_prefix)        spare_
+set block(spare_grid)          {10 5}
+set block(spare_rows)          2
+set block(spare_macro_clearance) 3.0
+set block(spare_mix)           {
+    INVx1_ASAP7_75t_L INVx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+    XOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_L
+    AO21x1_ASAP7_75t_L AO32x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L
+    OA21x2_ASAP7_75t_L OA22x2_ASAP7_75t_L OA332x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
+    FAx1_ASAP7_75t_L
+}
+set block(spare_channel_mix)   {
+    INVx1_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+    XOR2x2_ASAP7_75t_L AO21x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
+}
+set block(spare_flop)          SDFHx1_ASAP7_75t_R
+set block(spare_flops)         2
+set block(spare_channel_flops) 1
+set block(spare_gate)          ICGx1_ASAP7_75t_R
+set block(spare_gate_islands)  {{1 1} {3 1} {6 1} {8 1} {9 3}}
+set block(spare_tie)           TIELOx1_ASAP7_75t_L
+set block(spare_tie_fanout)    11
+set block(spare_core_clock)    clk_core
+set block(spare_pix_clock)     clk_pix
+set block(spare_pix_region)    ingest
+set block(spare_pix_islands)   2
+set block(spare_reach)         40.0
 
 # ---------------------------------------------------------------
 # Placement
