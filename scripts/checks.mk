@@ -11,9 +11,9 @@ BENCH_LOG    ?= build/signoff/$(GRADE)/bench/run.test=workload,seed=1.log
 CHECK_SEED   ?= 1
 
 .PHONY: check-scripts check-scan check-scan-placed check-reset check-reset-rtl check-reset-netlist \
-        check-targets check-pins check-scripts-negative pin-table pin-list
+        check-targets check-pins check-spares check-scripts-negative pin-table pin-list spare-table
 
-check-scripts: check-scan check-reset check-targets check-pins
+check-scripts: check-scan check-reset check-targets check-pins check-spares
 
 # ---------------------------------------------------------------
 # Scan shift through every chain
@@ -59,6 +59,25 @@ pin-list:
 	test -n "$(RELEASE_DEF)"
 	$(PYTHON) scripts/pin_list.py write $(RELEASE_DEF) $(PIN_LIST) \
 	    --source "the final DEF of release 1.1 (commit 2679893)"
+
+# ---------------------------------------------------------------
+# Spare islands
+# ---------------------------------------------------------------
+# Every island holds its mix, every spare input is tied or on its
+# allowed live net, no spare output drives a functional net, and every
+# standard cell lies within reach of an island.
+SPARE_DEF ?= $(BUILD)/7_eco/$(DESIGN).def
+
+check-spares:
+	@mkdir -p $(BUILD)/reports
+	test -f $(SPARE_DEF)
+	STAGE_DEF=$(SPARE_DEF) $(PNR_RUN) scripts/spare_check.tcl | tee $(BUILD)/reports/spares.txt
+
+# The spare table of the integration notes, one file a design
+spare-table:
+	test -f $(SPARE_DEF)
+	STAGE_DEF=$(SPARE_DEF) SPARE_TABLE=doc/spares_$(GRADE).rst SPARE_SOURCE="$(RULE_REPORT_SOURCE)" \
+	  $(PNR_RUN) scripts/spare_table.tcl
 
 # ---------------------------------------------------------------
 # Pin table of the integration notes
@@ -112,4 +131,11 @@ check-scripts-negative:
 	sed -E '/^ *- m_axis_tready \+ NET/,/(PLACED|FIXED)/ s/(PLACED|FIXED) \( ([0-9-]+) ([0-9-]+) \)/\1 ( \2 12 )/' \
 	    $(BUILD)/7_eco/$(DESIGN).def > $(NEGATIVE_DIR)/pin_moved.def
 	$(call expect_failure,pin_moved,$(PYTHON) scripts/pin_list.py compare $(PIN_LIST) $(NEGATIVE_DIR)/pin_moved.def,port m_axis_tready moved)
+	for fault in removed floating moved; do \
+	  STAGE_DEF=$(SPARE_DEF) FAULTY_DEF=$(NEGATIVE_DIR)/spare_$$fault.def SPARE_FAULT=$$fault \
+	    $(PNR_RUN) tests/negative/spare_faults.tcl > $(NEGATIVE_DIR)/spare_faults_$$fault.log 2>&1 || exit 1; \
+	done
+	$(call expect_failure,spare_removed,env STAGE_DEF=$(NEGATIVE_DIR)/spare_removed.def $(PNR_RUN) scripts/spare_check.tcl,island g00 lacks 1 XOR2x2)
+	$(call expect_failure,spare_floating,env STAGE_DEF=$(NEGATIVE_DIR)/spare_floating.def $(PNR_RUN) scripts/spare_check.tcl,input A of spare_g00_[0-9]+_nand2x1 is floating)
+	$(call expect_failure,spare_moved,env STAGE_DEF=$(NEGATIVE_DIR)/spare_moved.def $(PNR_RUN) scripts/spare_check.tcl,lies [0-9.]+ um from the nearest island)
 	@echo "negative: every check failed on its bad input"
