@@ -291,14 +291,15 @@ sdc-readback-negative:
 	grep -q "^func   SS     setup .* unexplained" $(SDC_READBACK)/negative/compare.log
 	@echo "sdc-readback-negative: the comparison failed on a moved slack"
 
-# The grade's abstract against the released design's, which must be
-# built beside it (make eco GRADE=rpu).
+# Each design's abstract against release 1.1's, byte for byte. The
+# SHA-256 is that of the abstract that make eco writes at release 1.1's
+# commit (2679893).
+ABSTRACT_SHA256 := 7a59e3fd81731d33086cfba5de0642b269d6b89df0ddc5b684779c871cd41174
+
 abstract-compare:
-	test -f build/rpu/7_eco/$(DESIGN).lef
 	test -f $(BUILD)/7_eco/$(DESIGN).lef
-	sha256sum build/rpu/7_eco/$(DESIGN).lef $(BUILD)/7_eco/$(DESIGN).lef
-	diff build/rpu/7_eco/$(DESIGN).lef $(BUILD)/7_eco/$(DESIGN).lef \
-	  && echo "abstract-compare: the $(GRADE) abstract equals the rpu abstract"
+	echo "$(ABSTRACT_SHA256)  $(BUILD)/7_eco/$(DESIGN).lef" | sha256sum --check --strict
+	@echo "abstract-compare: the $(GRADE) abstract equals release 1.1's"
 
 # ---------------------------------------------------------------
 # Hand-off records
