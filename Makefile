@@ -247,7 +247,7 @@ SDC_READBACK     := $(BUILD)/sdc_readback
 SDC_READBACK_RUN ?= $(STA) -no_init -no_splash -exit -threads 2
 SIGNOFF_OUT      ?= build/signoff/$(GRADE)
 
-.PHONY: sdc-readback sdc-readback-negative path-groups abstract-compare
+.PHONY: sdc-readback sdc-readback-negative path-groups worst-paths abstract-compare
 
 sdc-readback:
 	test -f $(SIGNOFF_OUT)/report.json
@@ -277,6 +277,27 @@ path-groups:
 	  $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/path_groups.tcl > $(SDC_READBACK)/path_groups.log 2>&1 \
 	  || { grep "path_groups:" $(SDC_READBACK)/path_groups.log; exit 1; }
 	@cat $(SDC_READBACK)/path_groups.rpt
+
+# The 20 worst setup endpoints at SS and the 10 worst hold endpoints at FF
+# of each mode, from the same inputs as the read-back
+WORST_SETUP ?= 20
+WORST_HOLD  ?= 10
+
+worst-paths:
+	test -f $(SIGNOFF_OUT)/parasitics/SS.spef
+	@mkdir -p $(SDC_READBACK)
+	for mode in func shift; do for check in setup hold; do \
+	  case $$check in setup) corner=SS; libs="$(LIB_SLOW)"; count=$(WORST_SETUP);; \
+	                  hold) corner=FF; libs="$(LIB_FAST)"; count=$(WORST_HOLD);; esac; \
+	  env -i PATH="$$PATH" HOME=$(CURDIR)/$(SDC_READBACK) \
+	    READBACK_LIBS="$$libs $(MACRO_LIB)" READBACK_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	    READBACK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef READBACK_SDC=$(HANDOFF)/$(GRADE)_$$mode.sdc \
+	    PATHS_CHECK=$$check PATHS_COUNT=$$count PATHS_OUT=$(SDC_READBACK)/worst_$${mode}_$$check.rpt \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/worst_paths.tcl \
+	    > $(SDC_READBACK)/worst_$${mode}_$$check.log 2>&1 \
+	    || { grep "worst_paths:" $(SDC_READBACK)/worst_$${mode}_$$check.log; exit 1; }; \
+	done; done
+	@head -n 6 $(SDC_READBACK)/worst_*.rpt
 
 # The comparison against a read-back whose functional setup slack at SS
 # is moved by 5 ps, which no reference register explains.
