@@ -302,3 +302,67 @@ The test controller uses the chains as follows:
 In functional operation ``scan_mode`` and ``scan_en`` must be held low.
 The scan shift simulation (``make check-scan``) flushed 64 bits through
 every chain of the R23 layout and passed.
+
+7 Spare cells and metal-only ECOs
+=================================
+
+7.1 Spare cells
+---------------
+
+Both designs hold 709 spare cells in 40 islands in their base layers
+(specification, section 11): 32 islands on a grid about 29 um apart over
+the standard-cell area and two small islands in each SRAM channel, so that
+every standard cell lies within 40 um of one. ``doc/spares_rpu.rst`` and
+``doc/spares_rpu-1150.rst`` list every spare with its kind, drive,
+threshold, clock, island and place, generated from each design's final
+layout by ``make spare-table``. Every spare input is tied low in its
+island and no spare output drives a net, apart from the spare scan flops,
+whose clock, SE, SI and QN are in their domain's tree and scan chain.
+
+7.2 What a metal-only change may touch
+--------------------------------------
+
+A metal-only change may change the wiring and vias on every metal and
+via layer. Every cell keeps its place, filler included, and no cell is
+added, removed or resized, so the base layers stay those of release 1.3.
+The following still bind after the change:
+
+- no block wire on the reserved M6 and M7 tracks (every fifth track from
+  the die origin);
+- clock nets from the root to the inputs of the last buffer level on M5
+  to M7 outside pin access, which includes a clock that a fix brings to a
+  spare clock gate;
+- the pins, the M8 and M9 supply straps and the outline, so that the LEF
+  abstract stays byte-equal to release 1.1's (``make abstract-compare``);
+- every target of the specification at the design's own clk_core period.
+
+7.3 How a spare is reached
+--------------------------
+
+A fix takes the nearest spare of the kind it needs from the spare table.
+In the final database the logic spares, the spare clock gates and the tie
+cells and their nets are marked do-not-touch, which must be cleared on
+the cells and nets that the fix changes. Each input that the fix uses is
+moved from its tie net to the functional net, and the spare's output is
+connected to the loads that the fix moves onto it. A spare flop keeps its
+clock, SE and SI, and its QN stays in the chain. The function takes QN
+beside the chain, inverted by a spare inverter where the fix needs the
+true value, and D moves from the tie to the new logic. A spare clock gate
+gets its CLK from an ungated leaf net of its domain, routed on M5 to M7,
+ENA from the new logic, SE from ``scan_en``, and GCLK drives the flops
+that move behind it. Each net whose pins changed loses its wiring and is
+routed again incrementally. Nothing is legalized, since no cell moves.
+
+7.4 How the change is checked
+-----------------------------
+
+The changed RTL is synthesized, and the changed final netlist is proved
+equal to that synthesis and compared with the changed RTL by the sign-off
+command's equivalence and RTL checks. The change gets a sign-off
+configuration of its own with the same limits, its own targets and a
+``[frozen]`` table whose start is release 1.3's final database of the same
+design, keeping the base layers, the pins and the outline, with every
+metal and via layer open to change. The spare check (``make
+check-spares``) then reports each spare that the fix uses, because its
+pins have left their ties, and the change's record lists them against
+the fix. The spare table is written again.

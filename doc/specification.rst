@@ -462,7 +462,9 @@ the die edge. The die is snapped to 2.16 um in y, for whole rows and M4
 pin tracks, and to 0.432 um in x, for whole sites and M5 tracks. The
 netlist at 11 lanes (66,705 cells) gives a die of 293.76 x 146.88 um
 (43,147 um2) and a core of 289.44 x 142.56 um (41,263 um2), filled to
-51.6% at the start.
+51.6% at the start. From release 1.3 on, both designs take this die and
+core as fixed numbers, and the spare cells of section 11 bring the
+starting utilization to 51.9%.
 
 7.2 Macro row and channels
 --------------------------
@@ -532,14 +534,16 @@ Pins                                                       Edge
 ``clk_core``, ``clk_pix``, ``rst_*``, ``scan_*``           south
 =========================================================  =====
 
-Each clock pin is moved after the first global placement to the south
-edge under the centre of its domain's registers, and each scan pin under
-the end of its chain after the stitch. The pin positions of release 1.1
-are part of the interface from then on: ``flow/rpu/pins.txt`` lists them,
-written by ``scripts/pin_list.py`` from that release's final layout, and
-the grade places its pins from the list. ``make check-pins`` compares the
-final pins of either design with the list. The integration notes give
-every pin's position.
+Up to release 1.2, ``rpu`` moved each clock pin after the first global
+placement to the south edge under the centre of its domain's registers,
+and each scan pin under the end of its chain after the stitch. The pin
+positions of release 1.1 are part of the interface from then on:
+``flow/rpu/pins.txt`` lists them, written by ``scripts/pin_list.py`` from
+that release's final layout. The grade has placed its pins from the list
+since release 1.2, and both designs do from release 1.3 on, because the
+spare cells move the placement and the chains that the earlier procedure
+followed. ``make check-pins`` compares the final pins of either design
+with the list. The integration notes give every pin's position.
 
 7.5 Power grid
 --------------
@@ -668,8 +672,12 @@ mutants, equivalence, crossings, timing in both modes at the slow and fast
 corners, electrical rules, placement, routing, the power grid, IR drop,
 DRC and LVS. The project's own scripts cover the scan shift through every
 chain, the four-state reset simulation, the manufacturability rule report,
-and the targets that sign-off does not measure (utilization, clock skew,
-SLVT share, cell count and the latency identity).
+the targets that sign-off does not measure (utilization, clock skew,
+SLVT share, cell count and the latency identity), the pins against the
+pin list, and the spare cells of section 11: every island holds its mix,
+every spare input is tied in its island or on its allowed live net, no
+spare output drives a functional net, and every standard cell lies within
+40 um of an island (``make check-spares``).
 
 10 Speed grade
 ==============
@@ -697,3 +705,96 @@ from sizing, threshold swaps, placement and the clock tree.
 Each grade builds in its own folder (``make GRADE=rpu-1150``) and signs
 off under its own name, so the released design's recorded figures and
 open items stay apart from the grade's.
+
+11 Spare cells
+==============
+
+From release 1.3 on, the base layers of both designs hold spare cells, so
+that a late logic fix can be made in metal alone. The spares are placed
+and fixed after the floorplan and the scan swap and before global
+placement, so the logic places around them. The RTL and the synthesized
+netlists do not change.
+
+11.1 Islands
+------------
+
+The spares stand in islands on a grid of 10 x 5 points over the core,
+28.94 um apart in x and 28.51 um in y. A point on a macro, its 2 um halo
+or a macro channel is dropped, which leaves 32 grid islands. Each of the
+four SRAM channels gets two small islands at its centre line, at a quarter
+and three quarters of its height (y = 81.5 and 123.5 um), at least 3 um
+from either macro and so off the pins' access strips. Every standard cell
+must lie within 40 um of an island's centre (Manhattan, centre to centre),
+so that a fix wire on M2 to M4 costs a few picoseconds. A grid of 8 x 4
+points (36 um apart) misses that bound: the strips west and east of the
+macro row are 47.6 um wide, and their far corners lie 47 um from the
+nearest island. Each island fills two rows, about 7 um long.
+
+11.2 Mix
+--------
+
+Every grid island holds the same mix, drawn from the functions that the
+netlist uses most (INV 14,446, AO32 6,203, FA 4,327, OA332 2,730, AO21
+2,479, OR2 2,151, OAI22 2,133, AND2 2,009 and XOR2 1,386 cells in the
+synthesized netlist) and from what a typical fix needs: an inversion or a
+buffer in two drives, a two-input gate of each kind, parity and an adder
+bit, and the AND-OR forms for a new select or enable term. The logic
+spares are LVT, because a late fix most often lies on a path that must
+still meet the clock, and SLVT would count against the 28% share. The
+flops and clock gates are the design's own kind. The table below gives
+the mix.
+
+==================================================================  ===========  ==============
+Cells                                                               Grid island  Channel island
+==================================================================  ===========  ==============
+INVx1, BUFx4, NAND2x1, NOR2x1, XOR2x2, AO21x1, OAI22x1 (LVT)        1 each       1 each
+INVx4, BUFx2, AND2x2, OR2x2, XNOR2x2, AO32x1, AOI21x1 (LVT)         1 each       none
+OA21x2, OA22x2, OA332x1, FAx1 (LVT)                                 1 each       none
+SDFHx1 scan flop (RVT)                                              2            1
+ICGx1 clock gate (RVT)                                              1 in five    none
+TIELOx1 tie cell (LVT)                                              5            2
+==================================================================  ===========  ==============
+
+The clock gates stand in islands g11, g31, g61 and g81 along the band
+under the macro row and in g93 beside the output units. The 40 islands
+hold 709 spares and 176 tie cells, 106.8 um2 in all, 1.1% of the
+synthesized standard-cell area (9,888 um2) and 0.26% of the core. The
+starting utilization is 51.6% for the logic alone, against the 52%
+target, and 51.9% with the spares.
+
+11.3 Connections
+----------------
+
+Every spare input is tied low through its island's own tie cells, with at
+most 11 inputs on a tie cell, and no spare output drives a net. A spare
+flop has D tied low, CLK on an ungated leaf of its domain's clock, SE on
+the ``scan_en`` tree, and SI and QN in its domain's scan chain, where the
+location stitch of section 5 takes it like any scan flop. Those are the
+only spare pins on live nets. A fix that uses a spare flop then needs no
+clock wiring in metal, and the flop stays scanned. The flops of islands
+g02 and g12, the two nearest the input FIFO and ingest region, are on
+clk_pix and in chain 0, because a clk_core spare reclocked in metal would
+break its chain's single clock. The other 68 spare flops are on
+clk_core. A spare clock gate has CLK, ENA and SE tied low, and a fix that
+uses one must route its clock input on M5 to M7, as section 7.7 requires
+of every clock net.
+
+In functional mode, with ``scan_en`` held at 0, a spare flop's output
+reaches nothing observable, so the equivalence and RTL comparisons take
+the spare flops as unobservable under the existing inserted-scan entry of
+the sign-off configuration. The tied spares' outputs drive no net, and
+the structure check reports no constant output for them.
+
+11.4 Placement and repair
+-------------------------
+
+Spares are placed FIRM. A padded spare (the flops, the clock gates and
+the cells of four or more inputs) keeps a free site on each side, which
+the legalizer then leaves free as it does for every padded cell. The
+logic spares, the clock gates and the tie cells and their nets are held
+against repair, so that no spare is resized, removed or buffered. The
+spare flops are left free, because the tree builder stops on a flop that
+may not be touched, and the spare check of section 9 holds their kind.
+Spares are real instances: they count in the rule report, the SLVT share,
+the cell and utilization figures and the workload power.
+
