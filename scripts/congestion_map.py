@@ -3,8 +3,8 @@
 # congestion_map.py  Picture of global-route overflow over the die
 # ---------------------------------------------------------------
 # Usage: congestion_map.py CONGESTION_RPT DEF PICTURE.png
-# Draws the die, the macros and every gcell edge over its derated
-# capacity, darker red for more tracks over. ImageMagick's convert
+# Draws the die, the macros, the spare cells and every gcell edge over
+# its derated capacity, darker red for more tracks over. ImageMagick's convert
 # turns the drawing into PNG.
 
 import re
@@ -21,6 +21,7 @@ report_file, def_file, picture = sys.argv[1:4]
 units = None
 die = None
 macros = []
+spares = []
 macro_size = {"fakeram_256x128": (16.72, 84.0)}
 with open(def_file) as stream:
     for line in stream:
@@ -35,6 +36,10 @@ with open(def_file) as stream:
             width, height = macro_size[match.group(1)]
             x, y = int(match.group(2)) / units, int(match.group(3)) / units
             macros.append((x, y, x + width, y + height))
+        match = re.match(r"\s*- spare_\S+ \S+ .*(?:FIXED|PLACED) \( (\d+) (\d+) \)", line)
+        if match:
+            x, y = int(match.group(1)) / units, int(match.group(2)) / units
+            spares.append((x, y, x + 0.5, y + 0.27))
         if line.startswith("NETS"):
             break
 if units is None or die is None:
@@ -68,6 +73,8 @@ def fill(x0, y0, x1, y1, colour):
 
 for box in macros:
     fill(*box, (150, 170, 210))
+for box in spares:
+    fill(*box, (40, 150, 60))
 for overflow, x0, y0, x1, y1 in cells:
     shade = max(0, 200 - 50 * overflow)
     fill(x0, y0, x1, y1, (220, shade, shade))
