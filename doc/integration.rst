@@ -281,8 +281,8 @@ The scan flop of the library has only an inverting output (QN), so every
 scan flop inverts the bit that it shifts on, and repair buffering has
 also put inverters on some scan paths. The polarity of each flop against
 ``scan_in`` therefore follows from the netlist. Over the whole
-chain the bit arrives true at ``scan_out`` on chains 0 to 6 and inverted
-on chain 7 in the R23 layout.
+chain the bit arrives true at ``scan_out`` on every chain but chain 1,
+where it arrives inverted, in the R32 layout of ``rpu``.
 
 .. include:: pin_table.rst
    :start-after: .. scan-chains
@@ -301,7 +301,8 @@ The test controller uses the chains as follows:
 
 In functional operation ``scan_mode`` and ``scan_en`` must be held low.
 The scan shift simulation (``make check-scan``) flushed 64 bits through
-every chain of the R23 layout and passed.
+every chain of the R32 and R33 layouts (13,965 scan flops, the 72 spare
+flops included) and passed.
 
 7 Spare cells and metal-only ECOs
 =================================
@@ -315,7 +316,9 @@ the standard-cell area and two small islands in each SRAM channel, so that
 every standard cell lies within 40 um of one. ``doc/spares_rpu.rst`` and
 ``doc/spares_rpu-1150.rst`` list every spare with its kind, drive,
 threshold, clock, island and place, generated from each design's final
-layout by ``make spare-table``. Every spare input is tied low in its
+layout by ``make spare-table``. The two tables are the same, spare for
+spare and place for place, because the islands are placed from the
+floorplan before the logic. Every spare input is tied low in its
 island and no spare output drives a net, apart from the spare scan flops,
 whose clock, SE, SI and QN are in their domain's tree and scan chain.
 
