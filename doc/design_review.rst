@@ -66,22 +66,22 @@ model.
 ====  ========  ==================================================  ========================================================  ==================================================
 No.   Severity  Failing case                                        Fix                                                       Covered by
 ====  ========  ==================================================  ========================================================  ==================================================
-S1    medium    Frame N+1's configuration, parsed during frame N's  The ingest keeps the parsed configuration in its own      ``stalls`` (a new FOE, camera height and threshold
+C1    medium    Frame N+1's configuration, parsed during frame N's  The ingest keeps the parsed configuration in its own      ``stalls`` (a new FOE, camera height and threshold
                 final pass, replaces the FOE and camera height      registers, and the working copy is loaded only after the  on every frame, with backpressure), R23
                 that N's last heights still use                     previous frame's last height has left the parallax unit
-S2    medium    A ROI origin moved by 8 pixels leaves every sample  The origin is stored with each frame set, and the warp    ``origin``, R23
+C2    medium    A ROI origin moved by 8 pixels leaves every sample  The origin is stored with each frame set, and the warp    ``origin``, R23
                 8 columns off                                       adds the difference of the two origins. The prediction,
                                                                     solved homography and FOE are stated in template-centred
                                                                     coordinates
-S3    medium    After a dropped frame the next frame is matched     The next complete frame after any dropped frame has no    ``dropped``, ``malformed``, R23
+C3    medium    After a dropped frame the next frame is matched     The next complete frame after any dropped frame has no    ``dropped``, ``malformed``, R23
                 against a template two frames old                   template
-S4    medium    The height is undefined where the gradient along    The height is invalid when the change along the line      ``flat``, FOE inside the ROI in ``stalls``, R23
+C4    medium    The height is undefined where the gradient along    The height is invalid when the change along the line      ``flat``, FOE inside the ROI in ``stalls``, R23
                 the FOE line is zero, and at the FOE itself         from the FOE is below 256 grey levels, which includes
                                                                     the FOE itself
-S5    medium    At 32 x 64 the affine term gx y reaches 394 and     Every Jacobian term is a 17-bit operand sized from the    ``small`` (32 x 64 frames), ``projective``, R23
+C5    medium    At 32 x 64 the affine term gx y reaches 394 and     Every Jacobian term is a 17-bit operand sized from the    ``small`` (32 x 64 frames), ``projective``, R23
                 wraps in a 9-bit operand, and 1/D was missing from  bound 255 max(1, abs(x), abs(y)) / D and saturates with
                 the bound                                           a status bit
-S6    medium    After a reset the ingest skipped to the next        After a reset the ingest discards only beats with tuser   ``reset_core`` (reset inside a configuration
+C6    medium    After a reset the ingest skipped to the next        After a reset the ingest discards only beats with tuser   ``reset_core`` (reset inside a configuration
                 packet end and so lost the configuration packet     low, and a configuration packet shorter than 12 beats     packet, first access after release), R23
                                                                     drops its frame
 ====  ========  ==================================================  ========================================================  ==================================================
@@ -135,3 +135,33 @@ G5    high      With one sign-off name the grade's record and open  The grade si
                                                                                                                               (``rpu``, record check against R23's figures)
                                                                                                                               and R30 (``rpu-1150``) from one clean commit
 ====  ========  ==================================================  ========================================================  ==================================================
+
+5 Spare-cell findings
+=====================
+
+The plan of release 1.3's spare cells was reviewed in the same way before
+its first run. Its findings are listed in the table below. The runs named
+in the last column are recorded in ``runs/r31_spares.rst``.
+
+====  ========  ==================================================  ========================================================  ==================================================
+No.   Severity  Failing case                                        Fix                                                       Covered by
+====  ========  ==================================================  ========================================================  ==================================================
+S1    high      ``rpu`` places its clock pins at their registers'   Both designs take release 1.1's die and core as fixed     Pin comparison and ``make abstract-compare``
+                centroid and its scan pins under its chains' ends,  numbers and every signal pin from the pin list, and the   (release 1.1's SHA-256) of both designs, R31,
+                so spares move its pins and its abstract            spares go in after the floorplan                          R32 and R33
+S2    medium    A cell at the north end of an SRAM channel lies     Two islands with a reduced mix in each channel, at a      Spare check's distance bound on both final
+                more than 40 um from every island outside the       quarter and three quarters of its height, at least 3 um   layouts (farthest cell 29.9 um), R32 and R33.
+                macro row                                           from the macros                                           Fails on a moved island (check-scripts-negative)
+S3    high      The stitch takes every cell with SI and SE and a    Spare flops are scan flops on an ungated leaf of their    Spare check (clock, SE, SI and QN of every spare
+                spare check that wants every spare pin tied fails   domain's clock with D tied low, in that domain's chains;  flop) and scan shift through all eight chains
+                on every scanned spare flop                         only their clock, SI, SE and QN are on live nets          (13,965 flops) on both final netlists, R32, R33
+S4    medium    A fix on the input register or the FIFO write side  The islands g02 and g12 nearest the input FIFO and        Spare table (four spare flops on clk_pix in
+                needs a clk_pix register, and a clk_core spare      ingest region hold clk_pix spare flops in chain 0         chain 0), scan shift of chain 0 (568 flops), R32
+                reclocked in metal breaks its chain                                                                           and R33
+S5    high      If the equivalence or RTL check reports the spare   Spares are unobservable with ``scan_en`` at 0 under the   Structure, equivalence and RTL checks with
+                flops as unmatched registers, no entry can name     existing inserted-scan entry; the structure, equivalence  ``--only`` on the first layouts with spares, R31:
+                instances, and a ``tool:`` row fails the release    and RTL checks run on the first layout with spares        all pass, with no ``[[allow]]`` entry needed
+                                                                    before any closure                                        because no spare output drives a net. Whole
+                                                                                                                              sign-off of both designs, R32 to R35
+====  ========  ==================================================  ========================================================  ==================================================
+
