@@ -283,21 +283,23 @@ path-groups:
 WORST_SETUP ?= 20
 WORST_HOLD  ?= 10
 
+WORST_PATHS := $(BUILD)/worst_paths
+
 worst-paths:
 	test -f $(SIGNOFF_OUT)/parasitics/SS.spef
-	@mkdir -p $(SDC_READBACK)
+	@mkdir -p $(WORST_PATHS)
 	for mode in func shift; do for check in setup hold; do \
 	  case $$check in setup) corner=SS; libs="$(LIB_SLOW)"; count=$(WORST_SETUP);; \
 	                  hold) corner=FF; libs="$(LIB_FAST)"; count=$(WORST_HOLD);; esac; \
-	  env -i PATH="$$PATH" HOME=$(CURDIR)/$(SDC_READBACK) \
+	  env -i PATH="$$PATH" HOME=$(CURDIR)/$(WORST_PATHS) \
 	    READBACK_LIBS="$$libs $(MACRO_LIB)" READBACK_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
 	    READBACK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef READBACK_SDC=$(HANDOFF)/$(GRADE)_$$mode.sdc \
-	    PATHS_CHECK=$$check PATHS_COUNT=$$count PATHS_OUT=$(SDC_READBACK)/worst_$${mode}_$$check.rpt \
+	    PATHS_CHECK=$$check PATHS_COUNT=$$count PATHS_OUT=$(WORST_PATHS)/worst_$${mode}_$$check.rpt \
 	    $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/worst_paths.tcl \
-	    > $(SDC_READBACK)/worst_$${mode}_$$check.log 2>&1 \
-	    || { grep "worst_paths:" $(SDC_READBACK)/worst_$${mode}_$$check.log; exit 1; }; \
+	    > $(WORST_PATHS)/worst_$${mode}_$$check.log 2>&1 \
+	    || { grep "worst_paths:" $(WORST_PATHS)/worst_$${mode}_$$check.log; exit 1; }; \
 	done; done
-	@head -n 6 $(SDC_READBACK)/worst_*.rpt
+	@head -n 6 $(WORST_PATHS)/worst_*.rpt
 
 # The comparison against a read-back whose functional setup slack at SS
 # is moved by 5 ps, which no reference register explains.

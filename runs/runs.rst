@@ -50,6 +50,10 @@ R27   r27_release                  sign-off    --        --      --          1  
 R28   r27_release (f)              sign-off    +10.2 s   0       +7.3 s      4         0      23,611 um2
 R29   r27_release                  sign-off    +28.8 s   0       +6.1 s      1         0      23,646 um2
 R30   r27_release (f)              sign-off    +10.2 s   0       +7.3 s      4         0      23,611 um2
+R31   r31_spares (h)               ECO         +23.9 ps  0       +7.9 ps     1         0      23,673 um2
+R31   r31_spares (f, h)            sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
+R32   r31_spares                   sign-off    +13.8 s   0       +7.9 s      3         0      23,700 um2
+R33   r31_spares (f)               sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
@@ -65,4 +69,8 @@ command's slack and electrical checks only. The DRC count from R16 on is
 the router's. (f) The grade ``rpu-1150``, with clk_core at 870 ps, built
 in its own folder. Its WNS is against the 870 ps period. (g) The
 sign-off command refused ``--record`` with ``--release`` and ran no
-check. Its layout is R23's.
+check. Its layout is R23's. (h) The first layouts with spare cells, on which the
+sign-off command ran only some groups with ``--only``: structure,
+equivalence and RTL on both, with placement, LVS, electrical, gatesim,
+DRC and routing on ``rpu`` and slack and clocks on the grade. ``rpu``'s
+figures are the flow's, and the grade's layout is R33's.
