@@ -14,11 +14,13 @@ Licancabur-RPU integration notes
 (``VDD``, ``VSS``). It owns M1 to M7 over its area except every fifth M6
 and M7 track, which is left open for the SoC's own routing. M8 and M9
 carry the block's supply straps, which are also its supply pins. The
-block is signed off, in release 1.2 (commit 7c5da9e, runs R29 and R30),
-and the README gives its status. It comes in two grades of the same RTL, outline and pins: ``rpu`` with
-``clk_core`` at 943 ps and ``rpu-1150`` at 870 ps. The two share one LEF
-abstract (``make abstract-compare`` found them equal byte for byte, run
-R26) and differ in their timing views, netlist, parasitics and SDC.
+block is signed off, in release 1.3 (commit ebccd06, runs R34 and R35),
+and the README gives its status. It comes in two grades of the same RTL,
+outline and pins: ``rpu`` with ``clk_core`` at 943 ps and ``rpu-1150``
+at 870 ps. The two share one LEF abstract, release 1.1's (``make
+abstract-compare`` found each equal to it byte for byte, runs R32 and
+R33), and differ in their timing views, netlist, parasitics and SDC.
+Both hold spare cells for metal-only changes (section 7).
 
 ``make views`` writes the hand-off views of the grade that ``GRADE``
 selects, listed in the table below, into ``build/handoff/GRADE``.
@@ -44,9 +46,9 @@ itself. The port budgets count from the mean clock arrival of section
 mean at all three corners as the delays' reference pin. Timed on the
 final layout, the SDCs give the sign-off command's slack within 1 ps at
 every mode and corner except the functional setup at TT, whose worst path
-starts at ``m_axis_tready``: there the named register is clocked 1.3 to
-1.9 ps away from the register that sign-off takes at that corner
-(``make sdc-readback``, runs R23 and R26). The views are written from the
+starts at ``m_axis_tready``: there the named register is clocked 1.2 to
+3.7 ps away from the register that sign-off takes at that corner
+(``make sdc-readback``, runs R32 and R33). The same holds at FF. The views are written from the
 constraints without the port driving cells.
 
 The abstract leaves the reserved tracks open. It is written from the
@@ -61,7 +63,7 @@ The tables of sections 2 and 6 are generated from the final DEF by
 ``scripts/pin_table.py``, which fails when a port is missing, unplaced or
 on the wrong edge, when a supply pin lies off M8 and M9, when the reserved
 tracks break their pattern, or when a scan chain cannot be traced. They
-were last generated from the DEF of run R23.
+were last generated from the DEF of run R32.
 
 2 Pins
 ======
@@ -108,8 +110,8 @@ definitions and are derived at build time (``scripts/derive_rules.tcl``),
 so they follow the kit rather than a typed value. Each reserved track
 carries a routing blockage of one wire width in the layout, and the power
 grid's via stacks from M5 to M8 are placed between the reserved tracks.
-The rule report found no block shape on a reserved track in the R23
-layout (``doc/rule_report.txt``).
+The rule report found no block shape on a reserved track in the R32
+layout (``doc/rule_report.txt``), nor in R33's.
 
 .. include:: pin_table.rst
    :start-after: .. reserved-tracks
@@ -124,16 +126,17 @@ its power view is an estimate. The block is flat and is the only level of
 its hierarchy, so it holds the whole 2% on each rail, measured from its
 own M9 straps. The SoC's drop up to those straps is outside this budget.
 
-The table below gives the figures of the closing sign-off run (R23).
+The table below gives the figures of the record runs of release 1.3
+(R32 and R33).
 Sign-off computes the power at the typical corner, and the percentage is
 of its 0.7 V supply.
 
 ==============================  =================  =====  =================  =====
 Figure                          rpu                Run    rpu-1150           Run
 ==============================  =================  =====  =================  =====
-Workload power                  73.5 mW            R23    77.0 mW            R26
-IR drop, VDD                    6.42 mV (0.92%)    R23    6.82 mV (0.97%)    R26
-IR drop, VSS                    8.12 mV (1.16%)    R23    8.44 mV (1.21%)    R26
+Workload power                  73.5 mW            R32    76.9 mW            R33
+IR drop, VDD                    7.07 mV (1.01%)    R32    8.11 mV (1.16%)    R33
+IR drop, VSS                    8.12 mV (1.16%)    R32    8.44 mV (1.21%)    R33
 ==============================  =================  =====  =================  =====
 
 4 Clocks and resets
@@ -159,16 +162,16 @@ Clock         func period    shift period  Setup unc.   Hold unc.
 The clk_core skew inside the block is held to 80 ps. The clock trees are
 the block's own, and the port budgets of section 5 are counted from the
 mean clock arrival at the block's registers, which the table below gives
-as the sign-off command measured it on the R23 layout of ``rpu`` and the
-R26 layout of ``rpu-1150``.
+as the sign-off command measured it on the R32 layout of ``rpu`` and the
+R33 layout of ``rpu-1150``.
 
 ========================  ==========  ==========  ==========
 Clock                     SS          TT          FF
 ========================  ==========  ==========  ==========
-``clk_core``, rpu         321.8 ps    234.4 ps    184.0 ps
-``clk_pix``, rpu          153.2 ps    112.2 ps    88.2 ps
-``clk_core``, rpu-1150    296.2 ps    212.5 ps    164.7 ps
-``clk_pix``, rpu-1150     154.4 ps    113.5 ps    89.6 ps
+``clk_core``, rpu         330.0 ps    236.7 ps    183.8 ps
+``clk_pix``, rpu          157.9 ps    116.3 ps    91.8 ps
+``clk_core``, rpu-1150    296.0 ps    213.9 ps    167.1 ps
+``clk_pix``, rpu-1150     154.8 ps    113.6 ps    89.6 ps
 ========================  ==========  ==========  ==========
 
 4.2 Resets
@@ -264,8 +267,8 @@ alone, from the constraints without their driving cells. With both
 corners loaded, the fast view would carry the slow corner's clock to
 output and hide hold misses at the top, and a driving cell would add its
 delay to every arc. At the smallest slew and load, the clock to output
-of ``m_axis_tvalid`` is 503 ps in the slow view and 262 ps in the fast
-view of run R23.
+of ``m_axis_tvalid`` is 484 ps in the slow view and 262 ps in the fast
+view of run R32.
 
 6 Test
 ======

@@ -464,7 +464,8 @@ netlist at 11 lanes (66,705 cells) gives a die of 293.76 x 146.88 um
 (43,147 um2) and a core of 289.44 x 142.56 um (41,263 um2), filled to
 51.6% at the start. From release 1.3 on, both designs take this die and
 core as fixed numbers, and the spare cells of section 11 bring the
-starting utilization to 51.9%.
+starting utilization to 51.9% (52.2% in the grade, whose netlist starts
+at 51.9%).
 
 7.2 Macro row and channels
 --------------------------
@@ -759,8 +760,9 @@ The clock gates stand in islands g11, g31, g61 and g81 along the band
 under the macro row and in g93 beside the output units. The 40 islands
 hold 709 spares and 176 tie cells, 106.8 um2 in all, 1.1% of the
 synthesized standard-cell area (9,888 um2) and 0.26% of the core. The
-starting utilization is 51.6% for the logic alone, against the 52%
-target, and 51.9% with the spares.
+starting utilization of ``rpu`` is 51.6% for the logic alone, against
+the 52% target, and 51.9% with the spares, and that of ``rpu-1150`` is
+51.9% and 52.2%.
 
 11.3 Connections
 ----------------

@@ -21,7 +21,9 @@ result in one session of the router, started by
 The run recorded here took 1.2 s, and its results are in
 ``build/chip_trial/``. The same trial on the abstracts of both grades of
 release 1.2 (commit 7c5da9e), which are equal to release 1.1's byte for
-byte, gave the same figures.
+byte, gave the same figures, and so did the trial on the abstracts of
+both designs with spare cells (runs R32 and R33, commit b22951c), again
+equal to release 1.1's.
 
 The figures of the run are given in the table below.
 

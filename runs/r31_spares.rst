@@ -148,6 +148,14 @@ registers whose complement fanned out through an INVx1 into ten
 partial-product gates, is out of the 20, and the worst endpoint of R33
 meets by 22.3 ps, in the reciprocal's remainder stages.
 
+In the shift mode the 20 worst setup endpoints of every run are the
+input FIFO's words into the ingest's registers and the FIFO's read
+pointer, on the words' crossing bound: +181.5 to +223.1 ps in R32 (into
+``roi_x``, ``roi_y``, ``row``, ``prev_valid`` and ``state``) against
++197.1 to +223.0 ps in R29, and +110.6 to +168.6 ps in R33 (``roi_x``,
+the configuration registers, ``prev_x``, ``read_gray`` and
+``wr_data_even``) against +179.1 to +203.6 ps in R30.
+
 The 10 worst hold endpoints at FF are the same endpoints in both modes
 in every run, and every one of them is a scan path into the ``SI`` pin of
 the next flop of a chain, where the flow repairs to zero slack with the

@@ -54,6 +54,8 @@ R31   r31_spares (h)               ECO         +23.9 ps  0       +7.9 ps     1  
 R31   r31_spares (f, h)            sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
 R32   r31_spares                   sign-off    +13.8 s   0       +7.9 s      3         0      23,700 um2
 R33   r31_spares (f)               sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
+R34   r34_release                  sign-off    +13.8 s   0       +7.9 s      3         0      23,700 um2
+R35   r34_release (f)              sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer

@@ -121,14 +121,14 @@ to the rows, the sites and the reserved-track pitch. ``check_placement``
 found no violation. With both clocks propagated and zero external delay
 the boundary paths gave the figures below.
 
-======  =====  =========  ===========  ===========  ===========  ================
-Corner  Check  Endpoints  R23          R15          R07 copy     rpu-1150, R28
-======  =====  =========  ===========  ===========  ===========  ================
-Slow    Setup  104        +384.3 ps    +431.1 ps    +407.9 ps    +395.6 ps
-Slow    Hold   104        -261.5 ps    -152.5 ps    -216.4 ps    -215.2 ps
-Fast    Setup  104        +651.1 ps    +674.1 ps    +667.0 ps    +618.4 ps
-Fast    Hold   104        -149.0 ps    -93.2 ps     -129.3 ps    -124.4 ps
-======  =====  =========  ===========  ===========  ===========  ================
+======  =====  =========  ===========  ===========  ===========  ================  ===========  ================
+Corner  Check  Endpoints  R23          R15          R07 copy     rpu-1150, R28     R32          rpu-1150, R33
+======  =====  =========  ===========  ===========  ===========  ================  ===========  ================
+Slow    Setup  104        +384.3 ps    +431.1 ps    +407.9 ps    +395.6 ps         +383.9 ps    +412.3 ps
+Slow    Hold   104        -261.5 ps    -152.5 ps    -216.4 ps    -215.2 ps         -223.7 ps    -171.1 ps
+Fast    Setup  104        +651.1 ps    +674.1 ps    +667.0 ps    +618.4 ps         +656.3 ps    +618.8 ps
+Fast    Hold   104        -149.0 ps    -93.2 ps     -129.3 ps    -124.4 ps         -132.7 ps    -102.1 ps
+======  =====  =========  ===========  ===========  ===========  ================  ===========  ================
 
 The grade's column was read back from the views of the release 1.2
 build (run R28, commit 00144da), with its trial top clocked at 870 ps.
@@ -136,7 +136,12 @@ Its Liberty views were written at 870 ps, one corner a session, and give
 ``m_axis_tvalid`` a clock-to-output of 438.3 ps slow and 238.6 ps fast at
 the smallest load and slew, against 503.2 and 262.3 ps for ``rpu``. The
 released design's views, built again in the same clone, gave the R23
-column unchanged.
+column unchanged. The last two columns are release 1.3's layouts with
+spare cells, read back in the clone of R32 and R33 (commit b22951c),
+whose layouts the release runs R34 and R35 repeat bit for bit. Their
+views give ``m_axis_tvalid`` a clock-to-output of 484.4 ps slow and
+261.6 ps fast in ``rpu``, and 408.9 and 228.3 ps in ``rpu-1150``, and
+both GDS read-backs found no mismatch.
 
 The hold misses are at the inputs, with no delay outside the block and
 no chip clock tree. The worst is ``m_axis_tready`` in every layout, and
@@ -196,20 +201,25 @@ reached 327,008 of 327,035 pins. The result is given in the table below,
 beside release 1.0 (R15), the R07 copy and the sign-off figure of R23,
 which covers the whole workload run.
 
-=============================  ========  ======  ========  ========  ============  ========  ======
-Group                          R23       Share   R15       R07 copy  R23 sign-off  rpu-1150  Share
-=============================  ========  ======  ========  ========  ============  ========  ======
-Clock network                  5.65 mW   10.9%   5.64 mW   5.64 mW   5.35 mW       6.13 mW   11.1%
-SRAMs (8, estimate)            23.90 mW  46.2%   23.90 mW  23.90 mW  --            25.80 mW  46.8%
-Logic (registers and gates)    22.15 mW  42.8%   22.47 mW  23.70 mW  --            23.18 mW  42.1%
-Total                          51.70 mW  100%    52.01 mW  53.24 mW  73.49 mW      55.11 mW  100%
-=============================  ========  ======  ========  ========  ============  ========  ======
+=============================  ========  ======  ========  ========  ============  ========  ======  ========  ======  =========  ======
+Group                          R23       Share   R15       R07 copy  R23 sign-off  rpu-1150  Share   R32       Share   R33 grade  Share
+=============================  ========  ======  ========  ========  ============  ========  ======  ========  ======  =========  ======
+Clock network                  5.65 mW   10.9%   5.64 mW   5.64 mW   5.35 mW       6.13 mW   11.1%   6.07 mW   11.8%   6.06 mW    11.0%
+SRAMs (8, estimate)            23.90 mW  46.2%   23.90 mW  23.90 mW  --            25.80 mW  46.8%   23.90 mW  46.3%   25.80 mW   46.9%
+Logic (registers and gates)    22.15 mW  42.8%   22.47 mW  23.70 mW  --            23.18 mW  42.1%   21.62 mW  41.9%   23.20 mW   42.1%
+Total                          51.70 mW  100%    52.01 mW  53.24 mW  73.49 mW      55.11 mW  100%    51.59 mW  100%    55.06 mW   100%
+=============================  ========  ======  ========  ========  ============  ========  ======  ========  ======  =========  ======
 
 The grade's column is the same window with clk_core at 870 ps, on the
 layout of R26, whose DEF R28 rebuilt with the same SHA-256. Its
 sign-off figure over the whole workload run is 77.00 mW (R28). The
 window is the same span of time, so at 870 ps it holds 8% more clk_core
 cycles, and the SRAMs' share rises with their access rate.
+
+The R32 and R33 columns are release 1.3's layouts with their spare
+cells, whose leakage and spare-flop clock pins count in the figures.
+Their sign-off figures over the whole workload run are 73.47 mW and
+76.93 mW.
 
 The clock network is the clock-tree buffers and clock gates, and the
 clock pins of the registers count as logic. The SRAM figure is an
