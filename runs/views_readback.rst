@@ -157,7 +157,14 @@ repair buffers to an output data register (153 ps from the pin). In
 R23 it runs through the input buffer and one AND gate to the register
 ``u_egress.transfer`` (73 ps from the pin), with no repair buffer on the way.
 Its hold slack with no delay outside the block, counted from the mean
-clock arrival, is +42.1 ps. The block's port
+clock arrival, is +42.1 ps. On release 1.3's layouts the same port was
+timed at SS with each design's hand-off SDC, whose input delays count
+from a named reference register rather than the mean arrival, on
+sign-off's netlist and parasitics: the shortest path runs through the
+input buffer and four gates to ``u_egress.read_ptr[0]`` in ``rpu``
+(+86.3 ps), and through the input buffer, a second buffer and five gates
+to ``u_egress.m_axis_tlast`` in ``rpu-1150`` (+79.3 ps), and the worst ``s_axis_tdata`` hold path meets by +46.7 and
++48.4 ps. The block's port
 budgets count from the mean clock arrival at its registers, so the chip
 must balance its clocks to the block's insertion delay.
 
