@@ -101,6 +101,33 @@ IR drop, VSS / VDD                      1.16/0.92  1.16/1.01  1.21/0.97  1.21/1.
 Design area (flow)                      23,646     23,700     23,611     23,756
 ======================================  =========  =========  =========  =========
 
+Placement and global route were judged before detailed routing. The
+flow's worst setup slack at SS after each stage's repair is given in the
+table below, from the build logs of R32 and R33 and of a build of
+release 1.2 (commit 7c5da9e) on the same machine, which repeats R29's
+and R30's DEFs. The route column is after the repair at global route,
+before detailed routing.
+
+=========  ==========  ==========  ==========  ==========  ==========
+Run        Placement   Clock tree  Route       ECO         ECO hold
+=========  ==========  ==========  ==========  ==========  ==========
+R29 rpu    +20.5 ps    +20.2 ps    +29.0 ps    +17.3 ps    +6.2 ps
+R32 rpu    -110.0 ps   -67.3 ps    +23.7 ps    +14.0 ps    +8.0 ps
+R30 grade  +17.9 ps    +22.7 ps    +12.1 ps    +12.1 ps    +7.3 ps
+R33 grade  +16.7 ps    +22.0 ps    +16.5 ps    +16.5 ps    +6.9 ps
+=========  ==========  ==========  ==========  ==========  ==========
+
+In R32 the timing-driven placement left ``rpu`` at -648.9 ps before
+repair, against -502.4 ps in R29, on the same crossing from the solver
+into the warp's accumulators. The repair at placement then judged the
+target out of reach and stopped early at -119.6 ps (``RSZ-9960``, the
+warning ``Unable to repair all setup violations``), and the repair after
+the clock tree and at global route brought it to +23.7 ps with no
+overflow short of real tracks, so detailed routing started with timing
+met. The grade placed as before. The stages of the flow were not
+changed for this, because the routed result met and any change would
+redo both records.
+
 The 20 worst setup endpoints at SS and the 10 worst hold endpoints at FF
 of each mode were timed by ``make worst-paths`` on sign-off's netlist and
 parasitics with the hand-off SDCs, for R32 and R33 and, from a checkout
