@@ -771,7 +771,7 @@ Every spare input is tied low through its island's own tie cells, with at
 most 11 inputs on a tie cell, and no spare output drives a net. A spare
 flop has D tied low, CLK on an ungated leaf of its domain's clock, SE on
 the ``scan_en`` tree, and SI and QN in its domain's scan chain, where the
-location stitch of section 5 takes it like any scan flop. Those are the
+stitch by location takes it like any scan flop (section 5). Those are the
 only spare pins on live nets. A fix that uses a spare flop then needs no
 clock wiring in metal, and the flop stays scanned. The flops of islands
 g02 and g12, the two nearest the input FIFO and ingest region, are on
