@@ -15,18 +15,33 @@ export THREADS ?= 8
 # GRADE selects the design: rpu, the released 943 ps block (default),
 # or rpu-1150, the 870 ps grade in release 1.1's outline and pins.
 # Each grade builds in its own folder and signs off under its own name.
+# rpu-eco1 and rpu-1150-eco1 are the same two designs after the first
+# metal-only change (release 1.4), built from each base's final layout.
 export GRADE ?= rpu
-GRADES       := rpu rpu-1150
+BASE_GRADES  := rpu rpu-1150
+ECO_GRADES   := rpu-eco1 rpu-1150-eco1
+GRADES       := $(BASE_GRADES) $(ECO_GRADES)
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES), not $(GRADE))
 endif
-export RPU_GRADE := $(GRADE)
+
+BASE_GRADE_rpu           := rpu
+BASE_GRADE_rpu-1150      := rpu-1150
+BASE_GRADE_rpu-eco1      := rpu
+BASE_GRADE_rpu-1150-eco1 := rpu-1150
+export BASE_GRADE        := $(BASE_GRADE_$(GRADE))
+IS_ECO_GRADE             := $(filter $(GRADE),$(ECO_GRADES))
+
+# The constraints know the two bases; a changed design keeps its base's.
+export RPU_GRADE := $(BASE_GRADE)
 export BUILD     := build/$(GRADE)
 
 CORE_PERIOD_NS_rpu      := 0.943
 CORE_PERIOD_NS_rpu-1150 := 0.870
 CORE_PERIOD_PS_rpu      := 943
 CORE_PERIOD_PS_rpu-1150 := 870
+CORE_PERIOD_NS_$(GRADE) := $(CORE_PERIOD_NS_$(BASE_GRADE))
+CORE_PERIOD_PS_$(GRADE) := $(CORE_PERIOD_PS_$(BASE_GRADE))
 
 # ---------------------------------------------------------------
 # Kit
@@ -55,8 +70,15 @@ export MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 # ---------------------------------------------------------------
 # Design
 # ---------------------------------------------------------------
-# design.json holds the one list of sources, in dependency order.
-export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# design.json holds the one list of sources, in dependency order. A
+# changed design reads the same list from the patched copy (eco/).
+RTL_FILES_BASE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_SRC        := build/eco1/src
+ifeq ($(IS_ECO_GRADE),)
+export RTL_FILES := $(RTL_FILES_BASE)
+else
+export RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES_BASE))
+endif
 export SDC       := constraints/rpu.sdc
 
 # One SDC serves both modes and reads the mode from RPU_MODE.
@@ -64,22 +86,32 @@ export SDC_SHIFT := $(SDC)
 
 export SYNTH_NETLIST := $(BUILD)/1_synth/$(DESIGN).v
 export NETLIST_SYNTH := $(SYNTH_NETLIST)
-SIGNOFF_CONFIG       := signoff/$(DESIGN).toml
 
 # The grade's design description is the released one with its own
 # clk_core period, written at build time so that the two cannot part.
+# A changed design's description is the patched copy's, with every path
+# into the copy.
 ifeq ($(GRADE),rpu)
 DESIGN_JSON := design.json
 else
 DESIGN_JSON := $(BUILD)/design.json
 endif
-SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -D level=$(GRADE) -D design_file=$(DESIGN_JSON)
 
-$(BUILD)/design.json: design.json
+ifeq ($(IS_ECO_GRADE),)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_RUN    := signoff run $(SIGNOFF_CONFIG) -D level=$(GRADE) -D design_file=$(DESIGN_JSON)
+DESIGN_SOURCE  := design.json
+else
+SIGNOFF_CONFIG := signoff/$(DESIGN)-eco1.toml
+SIGNOFF_RUN    := signoff run $(SIGNOFF_CONFIG) -D level=$(GRADE) -D base=$(BASE_GRADE) -D design_file=$(DESIGN_JSON)
+DESIGN_SOURCE  := $(ECO_SRC)/design.json
+endif
+
+$(BUILD)/design.json: $(DESIGN_SOURCE)
 	@mkdir -p $(@D)
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	    d["clocks"][0].update(period_ns=$(CORE_PERIOD_NS_$(GRADE)), target_ns=$(CORE_PERIOD_NS_$(GRADE))); \
-	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+	python3 scripts/design_copy.py $(DESIGN_SOURCE) $@ --period-ns $(CORE_PERIOD_NS_$(GRADE)) \
+	    $(if $(IS_ECO_GRADE),--prefix $(ECO_SRC))
+
 
 # ---------------------------------------------------------------
 # Content stamps
@@ -106,9 +138,32 @@ FORCE:
 include tools/tools.mk
 
 # ---------------------------------------------------------------
+# Patched copy of the metal-only change
+# ---------------------------------------------------------------
+# The sources of rpu stay release 1.3's. The change's RTL, bench and
+# vectors are patches in eco/, applied to a copy of rtl/, tb/, tests/
+# and model/ that both changed designs read.
+ECO_PATCHES     := $(sort $(wildcard eco/eco1_*.patch))
+ECO_COPY_INPUTS := design.json $(shell find rtl tb tests model -name __pycache__ -prune -o -type f -print | sort)
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(call stamp,eco_src,$(ECO_COPY_INPUTS) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC).tmp
+	mkdir -p $(ECO_SRC).tmp
+	cp -r --parents $(ECO_COPY_INPUTS) $(ECO_SRC).tmp/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).tmp < $$patch; done
+	rm -rf $(ECO_SRC)
+	mv $(ECO_SRC).tmp $(ECO_SRC)
+
+$(addprefix $(ECO_SRC)/,$(RTL_FILES_BASE)): $(ECO_SRC)/design.json
+
+# ---------------------------------------------------------------
 # Lint and model
 # ---------------------------------------------------------------
-.PHONY: lint model bench
+.PHONY: lint model bench bench-eco1
 
 $(LINT_STUBS): scripts/liberty_stubs.py
 	@mkdir -p $(@D)
@@ -122,8 +177,15 @@ lint: $(LINT_STUBS)
 model:
 	python3 model/generate_cases.py
 
-bench: $(DESIGN_JSON)
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_bench/$(GRADE)
+# A changed design's bench also runs the faults planted in the change.
+comma        := ,
+BENCH_CHECKS := lock,design,bench,coverage,mutants$(if $(IS_ECO_GRADE),$(comma)faults)
+
+bench: $(DESIGN_JSON) $(if $(IS_ECO_GRADE),eco-src)
+	$(SIGNOFF_RUN) --only $(BENCH_CHECKS) --out build/signoff_bench/$(GRADE)
+
+bench-eco1:
+	$(MAKE) --no-print-directory bench GRADE=rpu-eco1
 
 # ---------------------------------------------------------------
 # Synthesis
@@ -178,7 +240,7 @@ early: $(DESIGN_JSON)
 # Continuous integration
 # ---------------------------------------------------------------
 # Each step runs in order and the first failure ends the run.
-CI_STEPS := lint bench synth slvt ci-place equiv early check-floorplan
+CI_STEPS := lint bench bench-eco1 synth slvt ci-place equiv early check-floorplan
 
 .PHONY: ci slvt
 
