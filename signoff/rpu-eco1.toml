@@ -1,0 +1,170 @@
+# ---------------------------------------------------------------
+# rpu-eco1.toml  Sign-off of rpu after the first metal-only change
+# ---------------------------------------------------------------
+
+include = "signoff/rpu.limits.toml"
+name    = "$level"
+design  = "$design_file"
+
+# ---------------------------------------------------------------
+# Designs
+# ---------------------------------------------------------------
+# rpu-eco1 is rpu and rpu-1150-eco1 is rpu-1150 after the change. The
+# Makefile passes -D level=GRADE -D base=BASE -D design_file=... with
+# GRADE=rpu-1150-eco1. The patched copy's synthesis is the reference of
+# the equivalence check, and the base's final database the start of
+# the frozen comparison.
+
+[vars]
+level       = "rpu-eco1"
+base        = "rpu"
+design_file = "build/rpu-eco1/design.json"
+
+[files]
+synth = "build/$level/1_synth/rpu.v"
+def   = "build/$level/7_eco/rpu.def"
+gds   = "build/$level/7_eco/rpu.gds"
+
+# ---------------------------------------------------------------
+# Frozen base
+# ---------------------------------------------------------------
+# The change may touch M1 to M4 and the vias V1 to V3. The cells, their
+# places, the fill, the pins, the outline and every layer from V4 up
+# stay the base's. The start is the base's final DEF, which sign-off's
+# own database reader can load.
+
+[frozen]
+start  = "build/$base/7_eco/rpu.def"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "metal-only change on release 1.3's base layers"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+# The SDC of the base: one file for both modes and grades, which
+# branches on SIGNOFF_MODE and RPU_GRADE.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rpu.sdc"]
+vars = { RPU_GRADE = "$base" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rpu.sdc"]
+vars = { RPU_GRADE = "$base" }
+
+# ---------------------------------------------------------------
+# Ports without a budget
+# ---------------------------------------------------------------
+# Clocks and resets come from the chip's trees and are driven like the
+# data ports.  The scan pins are idle in functional operation and get
+# a nominal budget there.
+
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128_model.sv"]
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_fifo.mem*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_fifo.write_gray*", "u_input_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_pix_n"]
+to     = ["u_egress.m_axis_tvalid", "u_input_fifo.s_axis_tready"]
+modes  = ["func"]
+reason = "the handshake flops are cleared by the raw ports at once, so that no transfer completes in reset; their data input holds the cleared value until the synchronized reset is released, so the asynchronous release cannot change them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pix_n"]
+modes  = ["func"]
+reason = "domain resets, asserted asynchronously and released through a synchronizer of each clock that they reset"
+
+# ---------------------------------------------------------------
+# Faults in the change
+# ---------------------------------------------------------------
+# Each is a wrong version of the output_stall register in the patched
+# copy, and the patched bench must fail on it.
+
+[[fault]]
+patch = "eco/faults/set_without_tvalid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/no_beat0_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/push_stall_same_packet.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/any_leading_beat_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/wrong_bit_position.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/cleared_by_drop.patch"
+fails = "bench"
