@@ -7,7 +7,7 @@
 
 VERIFY_DIR    = $(BUILD)/verify
 SCAN_NETLIST ?= $(BUILD)/7_eco/$(DESIGN).v
-BENCH_LOG    ?= build/signoff/$(GRADE)/bench/run.test=workload,seed=1.log
+BENCH_LOG    ?= build/signoff/$(GRADE)/bench/run.test=workload,seed=1$(if $(IS_ECO_GRADE),$(,)cases=cases).log
 CHECK_SEED   ?= 1
 
 .PHONY: check-scripts check-scan check-scan-placed check-reset check-reset-rtl check-reset-netlist \
@@ -38,9 +38,14 @@ check-reset-netlist:
 # ---------------------------------------------------------------
 # Targets outside sign-off
 # ---------------------------------------------------------------
+# A changed design starts from its base's floorplan and synthesis, since
+# the metal-only change adds no cell.
+TARGETS_FLAGS ?= $(if $(IS_ECO_GRADE),--floorplan-def build/$(BASE_GRADE)/2_floorplan/$(DESIGN).def \
+                     --synth-netlist build/$(BASE_GRADE)/1_synth/$(DESIGN).v)
+
 check-targets:
 	@mkdir -p $(BUILD)/reports
-	scripts/targets_check --bench-log $(BENCH_LOG) --work $(VERIFY_DIR)/targets \
+	scripts/targets_check --bench-log $(BENCH_LOG) --work $(VERIFY_DIR)/targets $(TARGETS_FLAGS) \
 	    | tee $(BUILD)/reports/targets.txt
 
 # ---------------------------------------------------------------
@@ -66,12 +71,15 @@ pin-list:
 # Every island holds its mix, every spare input is tied or on its
 # allowed live net, no spare output drives a functional net, and every
 # standard cell lies within reach of an island.
-SPARE_DEF ?= $(BUILD)/7_eco/$(DESIGN).def
+# After a metal-only change, the spare pins that the change used are
+# listed by the change and held to their listed nets.
+SPARE_DEF  ?= $(BUILD)/7_eco/$(DESIGN).def
+SPARE_USED ?= $(if $(IS_ECO_GRADE),$(BUILD)/7_eco/spares_used.txt)
 
 check-spares:
 	@mkdir -p $(BUILD)/reports
 	test -f $(SPARE_DEF)
-	STAGE_DEF=$(SPARE_DEF) $(PNR_RUN) scripts/spare_check.tcl | tee $(BUILD)/reports/spares.txt
+	STAGE_DEF=$(SPARE_DEF) SPARE_USED=$(SPARE_USED) $(PNR_RUN) scripts/spare_check.tcl | tee $(BUILD)/reports/spares.txt
 
 # The spare table of the integration notes, one file a design
 spare-table:
@@ -138,4 +146,7 @@ check-scripts-negative:
 	$(call expect_failure,spare_removed,env STAGE_DEF=$(NEGATIVE_DIR)/spare_removed.def $(PNR_RUN) scripts/spare_check.tcl,island g00 lacks 1 XOR2x2)
 	$(call expect_failure,spare_floating,env STAGE_DEF=$(NEGATIVE_DIR)/spare_floating.def $(PNR_RUN) scripts/spare_check.tcl,input A of spare_g00_[0-9]+_nand2x1 is floating)
 	$(call expect_failure,spare_moved,env STAGE_DEF=$(NEGATIVE_DIR)/spare_moved.def $(PNR_RUN) scripts/spare_check.tcl,lies [0-9.]+ um from the nearest island)
+	STAGE_DEF=$(SPARE_DEF) FAULTY_DEF=$(NEGATIVE_DIR)/spare_unlisted.def \
+	  $(PNR_RUN) tests/negative/spare_unlisted.tcl > $(NEGATIVE_DIR)/spare_unlisted_fault.log 2>&1
+	$(call expect_failure,spare_unlisted,env STAGE_DEF=$(NEGATIVE_DIR)/spare_unlisted.def SPARE_USED=$(SPARE_USED) $(PNR_RUN) scripts/spare_check.tcl,input A of spare_g00_[0-9]+_nand2x1 is not tied in its island)
 	@echo "negative: every check failed on its bad input"

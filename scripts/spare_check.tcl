@@ -1,9 +1,11 @@
 # ---------------------------------------------------------------
 # spare_check.tcl  Spare islands complete, tied, isolated, in reach
 # ---------------------------------------------------------------
-# Usage: STAGE_DEF=build/rpu/7_eco/rpu.def (with the flow's
-# environment) $(PNR_RUN) scripts/spare_check.tcl
-# Exits 1 on any miss, and 2 when it cannot check.
+# Usage: STAGE_DEF=build/rpu/7_eco/rpu.def [SPARE_USED=spares_used.txt]
+# (with the flow's environment) $(PNR_RUN) scripts/spare_check.tcl
+# Exits 1 on any miss, and 2 when it cannot check. After a metal-only
+# change, SPARE_USED lists each spare pin that the change put on a
+# functional net, and only those pins are taken off the rules below.
 
 if {[catch {
     source $::env(BLOCK_DIR)/setup.tcl
@@ -21,6 +23,29 @@ if {[catch {
 set db_block [ord::get_db_block]
 set misses 0
 set reach $block(spare_reach)
+
+# Spare pins of a metal-only change: instance, pin, net
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    if {[catch {open $::env(SPARE_USED)} handle]} {
+        puts "spare_check: cannot check: $handle"
+        exit 2
+    }
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} { continue }
+        if {[llength $line] != 3} {
+            puts "spare_check: cannot check: unreadable line '$line' in $::env(SPARE_USED)"
+            exit 2
+        }
+        lassign $line inst_name pin net_name
+        dict set used $inst_name $pin $net_name
+    }
+    close $handle
+    if {[dict size $used] == 0} {
+        puts "spare_check: cannot check: $::env(SPARE_USED) lists no spare"
+        exit 2
+    }
+}
 
 proc miss {message} {
     global misses
@@ -106,6 +131,7 @@ foreach inst [$db_block getInsts] {
 }
 
 set spare_count 0
+set used_pins 0
 set tie_count 0
 set spare_area 0.0
 set centres {}
@@ -194,6 +220,16 @@ foreach island $islands {
             if {[$mterm getSigType] ni {SIGNAL CLOCK}} { continue }
             set pin [$mterm getName]
             set net [$iterm getNet]
+            if {[dict exists $used $spare $pin]} {
+                set listed [dict get $used $spare $pin]
+                set actual [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+                if {$actual ne $listed} {
+                    miss "pin $pin of $spare is on $actual, not on its listed net $listed"
+                } else {
+                    incr used_pins
+                }
+                continue
+            }
             if {[$mterm getIoType] eq "INPUT"} {
                 if {$net eq "NULL"} {
                     miss "input $pin of $spare is floating"
@@ -241,6 +277,23 @@ if {$spare_count == 0} {
     exit 2
 }
 pass [format "%d islands, %d spares and %d ties, %.1f um2" [llength $centres] $spare_count $tie_count $spare_area]
+
+# Every listed pin exists and was found on its net
+set listed_pins 0
+dict for {inst_name pins} $used {
+    set inst [$db_block findInst $inst_name]
+    if {$inst eq "NULL" || ![string match "$prefix*" $inst_name]} {
+        miss "listed spare $inst_name is not a spare of this layout"
+        continue
+    }
+    dict for {pin net_name} $pins {
+        incr listed_pins
+        if {[$inst findITerm $pin] eq "NULL"} { miss "listed pin $pin of $inst_name does not exist" }
+    }
+}
+if {[dict size $used] > 0 && $used_pins == $listed_pins} {
+    pass "$used_pins pins of [dict size $used] used spares on their listed nets"
+}
 
 # ---------------------------------------------------------------
 # Reach: every standard cell within block(spare_reach) of an island
