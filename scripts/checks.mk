@@ -85,7 +85,7 @@ check-spares:
 spare-table:
 	test -f $(SPARE_DEF)
 	STAGE_DEF=$(SPARE_DEF) SPARE_TABLE=doc/spares_$(GRADE).rst SPARE_SOURCE="$(RULE_REPORT_SOURCE)" \
-	  $(PNR_RUN) scripts/spare_table.tcl
+	  SPARE_DESIGN=$(GRADE) SPARE_USED=$(SPARE_USED) $(PNR_RUN) scripts/spare_table.tcl
 
 # ---------------------------------------------------------------
 # Pin table of the integration notes

@@ -2,7 +2,8 @@
 # spare_table.tcl  Spare-cell table of the integration notes
 # ---------------------------------------------------------------
 # Usage: STAGE_DEF=build/rpu/7_eco/rpu.def SPARE_TABLE=doc/spares_rpu.rst
-# SPARE_SOURCE="..." (with the flow's environment) $(PNR_RUN) scripts/spare_table.tcl
+# SPARE_SOURCE="..." [SPARE_DESIGN=rpu-eco1 SPARE_USED=spares_used.txt]
+# (with the flow's environment) $(PNR_RUN) scripts/spare_table.tcl
 
 if {[catch {
     source $::env(BLOCK_DIR)/setup.tcl
@@ -17,7 +18,26 @@ if {[catch {
 }
 set db_block [ord::get_db_block]
 set prefix $block(spare_prefix)
-set design $block(grade)
+set design [expr {[info exists ::env(SPARE_DESIGN)] && $::env(SPARE_DESIGN) ne "" ? $::env(SPARE_DESIGN) : $block(grade)}]
+
+# Spares that a metal-only change used, by the net on their output
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    if {[catch {open $::env(SPARE_USED)} handle]} {
+        puts "spare_table: $handle"
+        exit 2
+    }
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} { continue }
+        lassign $line inst_name pin net_name
+        if {$pin in {Y QN}} { dict set used $inst_name $net_name }
+    }
+    close $handle
+    if {[dict size $used] == 0} {
+        puts "spare_table: $::env(SPARE_USED) lists no spare"
+        exit 2
+    }
+}
 
 # ---------------------------------------------------------------
 # Rows
@@ -58,10 +78,13 @@ set rows [lsort -index 0 $rows]
 # Table
 # ---------------------------------------------------------------
 set header {Instance Function Drive Vt Clock Island "x (um)" "y (um)"}
+if {[dict size $used] > 0} { lappend header "Used for" }
 set table {}
 foreach row $rows {
     lassign $row island index name function drive vt domain x y
-    lappend table [list $name $function $drive $vt $domain $island $x $y]
+    set cells [list $name $function $drive $vt $domain $island $x $y]
+    if {[dict size $used] > 0} { lappend cells [expr {[dict exists $used $name] ? [dict get $used $name] : "-"}] }
+    lappend table $cells
 }
 set widths {}
 foreach column [lsort -integer [lsearch -all $header *]] {
@@ -89,6 +112,11 @@ puts $out "The final layout of $design holds [llength $rows] spare cells in [lle
 puts $out "with $ties tie cells beside them. The table lists each spare with its"
 puts $out "island and the lower left corner of its cell. A flop's clock is the"
 puts $out "clock port behind its leaf net."
+if {[dict size $used] > 0} {
+    puts $out ""
+    puts $out "The metal-only change uses [dict size $used] of the spares. For each, the last"
+    puts $out "column gives the net on its output."
+}
 puts $out ""
 puts $out [line $rule $widths]
 puts $out [line $header $widths]
