@@ -165,3 +165,36 @@ S5    high      If the equivalence or RTL check reports the spare   Spares are u
                                                                                                                               sign-off of both designs, R32 to R35
 ====  ========  ==================================================  ========================================================  ==================================================
 
+
+6 Metal-only change findings
+============================
+
+The plan of release 1.4's metal-only change was reviewed in the same way
+before its first run. Its findings are listed in the table below. The runs
+named in the last column are recorded in ``runs/r36_eco1.rst``.
+
+====  ========  ==================================================  ========================================================  ==================================================
+No.   Severity  Failing case                                        Fix                                                       Covered by
+====  ========  ==================================================  ========================================================  ==================================================
+E1    high      The detector holds ``m_axis_tready`` low on         The bit is set on ``m_axis_tvalid`` high and              Patched bench, ``stalls`` (beat 0 of a leading
+                leading beat 2 for 5,000 cycles, the first height   ``m_axis_tready`` low on any beat                         packet stalled alone) and ``reset_core``, on the
+                slips by 5,000 cycles, and a set term that needs    (interface specification section 3.1)                     RTL and the synthesized and final netlists of
+                ``m_axis_tuser`` low leaves bit 5 at 0                                                                        both changed designs, R38 and R39
+E2    high      The ``stalls`` run on the changed RTL sets bit 5    ``tb/`` and ``tests/`` stay release 1.3's; the bench      Lock check and the locked bench of ``rpu`` and
+                in beat 0 of frames 3 and 4, which the locked       change is a patch in ``eco/`` applied to a copy, and the  ``rpu-1150``, the patched bench in the sign-off of
+                bench compares with the locked vectors              changed designs' configuration takes the copy's design    ``rpu-eco1`` and ``rpu-1150-eco1``, R38 to R43
+                                                                    file
+E3    medium    A thirteenth bench run exceeds the command's        The directed cases fold into the existing runs, and       The patched bench's count line (``stalls``: 10
+                twelve, and a stall in beat 0's FIFO cycle needs a  ``stalls`` gains six frames without a template after its  leading packets, 8 set, 2 in the same or the next
+                frame without a template right behind a stalled     four stalled frames                                       cycle; ``reset_core``: 4 cleared by the reset),
+                frame                                                                                                         bench time 24.2 s, R38 and R39. Six faults of
+                                                                                                                              the register fail the patched bench
+E4    high      The spare check fails on every spare that the       The ECO script writes the spare pins that it put on       Spare check on both changed layouts, R38 and R39.
+                change uses: D of the spare flop off its tie and    functional nets, and the check holds those to their       Without the list it fails (16 misses on
+                the gates' outputs on functional nets               listed nets and every other spare to the old rules        ``rpu-1150-eco1``), and it fails on a spare input
+                                                                                                                              put on ``m_axis_tready`` outside the list
+                                                                                                                              (check-scripts-negative)
+E5    high      A tree without commit ebccd06 has no base database  The bases build from the working tree, whose sources      ``make signoff`` of all four designs from a clean
+                for ``frozen`` and ``equiv`` when the base is       stay release 1.3's, and their DEF SHA-256 is checked      checkout, base DEFs equal to R34 and R35, R40 to
+                rebuilt from history while ``rtl/`` changes         against release 1.3's before the change is applied        R43
+====  ========  ==================================================  ========================================================  ==================================================

@@ -46,7 +46,8 @@ Gray encoding. Every other input port goes
 straight to a register, and every output port comes straight from a
 register. ``m_axis_tready`` drives the load enable of the output registers
 through one gate, because an AXI4-Stream beat must advance in the cycle of
-its handshake. In functional
+its handshake. In ``rpu-eco1`` and ``rpu-1150-eco1`` it also reaches the
+``output_stall`` register (section 3.1) through three gates. In functional
 operation ``scan_en`` and ``scan_mode`` are held low.
 
 2 Input stream
@@ -168,7 +169,8 @@ Beat  Bits     Field               Meaning
 0     2        ``jacobian_sat``    A Jacobian term of a valid pixel saturated in this frame
 0     3        ``update_sat``      A homography element saturated at an update in this frame
 0     4        ``solve_floor``     A pivot of some solve was raised to the diagonal load floor
-0     15:5     reserved            0
+0     5        ``output_stall``    The output was stalled since the last leading packet (0 in ``rpu`` and ``rpu-1150``)
+0     15:6     reserved            0
 0     31:16    ``sequence``        Leading packets sent before this one since the core reset, modulo 65,536
 0     43:32    reserved            0
 0     63:44    ``solve_cycles``    clk_core cycles from the read of the last pixel beat to beat 0
@@ -205,7 +207,17 @@ Bit                 Set                                                Cleared
                     in a solving pass
 ``update_sat``      When an element saturates at an update             When the next frame's prediction is loaded
 ``solve_floor``     When a pivot is raised to the floor                When the next frame's prediction is loaded
+``output_stall``    In any clk_core cycle in which ``m_axis_tvalid``   When beat 0 of a leading packet enters the output
+                    is high and ``m_axis_tready`` low, on a leading    FIFO, which then carries the bit
+                    or a height beat
 ==================  =================================================  ==================================================
+
+The designs ``rpu`` and ``rpu-1150`` send bit 5 as 0. ``output_stall``
+belongs to ``rpu-eco1`` and ``rpu-1150-eco1``, the same designs after a
+metal-only change. With ``m_axis_tready`` held high it stays 0 and the
+output stream of all four designs is the same. A stall in the cycle in
+which beat 0 enters the output FIFO counts for the next leading packet. A
+core reset clears the bit and a pixel reset keeps it.
 
 3.2 Height packet
 -----------------
@@ -232,6 +244,13 @@ pass stops issuing pixels while the output FIFO has too little room, and no
 height is lost or repeated. Backpressure during the leading packet delays
 the final pass. The eight solving passes are not affected.
 
+The output FIFO holds 16 beats ahead of the output register. A beat that
+enters the FIFO in one clk_core cycle is shown on the port two cycles later
+at the earliest. Beat 0 of a frame's leading packet enters the FIFO no
+earlier than the cycle in which the ingest reads the frame's last pixel
+beat. These bounds give the cycles in which a stall can count for one
+leading packet or for the next.
+
 4 Resets
 ========
 
@@ -250,7 +269,7 @@ When                                Outcome
 While low                           The FIFO's write side is empty; within 3 clk_core cycles its read side is empty too
 Before the core reads the last      The partial frame is dropped, the ``dropped`` bit is set, and the
 pixel beat of a frame               next complete frame has no template
-After the core read that beat       The frame's processing and output continue unchanged
+After the core read that beat       The frame's processing and output continue unchanged, and ``output_stall`` is kept
 ``rst_pix_n`` rises                 ``s_axis_tready`` rises on the third rising clk_pix edge after the release, or later while the FIFO is full
 First beat after release            Accepted on the first edge at which ``s_axis_tready`` is high, and parsed by rule 2.4
 ==================================  ================================================================
@@ -313,5 +332,6 @@ Next frame's start and output backpressure         The next frame's processing s
 Reset and a transfer in the same cycle             The reset wins, and the transfer does not complete
 Leading packet and heights of one frame            The leading packet always precedes the height packet
 Drop and leading packet beat 0 in one cycle        The drop is reported in the next leading packet
+Stall and leading packet beat 0 in one cycle       The stall is reported in the next leading packet (``rpu-eco1``, ``rpu-1150-eco1``)
 Status of frame N and the start of frame N+1       Frame N's leading packet samples its status before frame N+1's prediction is loaded, and that load clears bits 2 to 4
 =================================================  ===================================================================
