@@ -309,7 +309,7 @@ SDC_READBACK     := $(BUILD)/sdc_readback
 SDC_READBACK_RUN ?= $(STA) -no_init -no_splash -exit -threads 2
 SIGNOFF_OUT      ?= build/signoff/$(GRADE)
 
-.PHONY: sdc-readback sdc-readback-negative path-groups worst-paths abstract-compare
+.PHONY: sdc-readback sdc-readback-negative path-groups worst-paths tready-paths abstract-compare
 
 sdc-readback:
 	test -f $(SIGNOFF_OUT)/report.json
@@ -362,6 +362,26 @@ worst-paths:
 	    || { grep "worst_paths:" $(WORST_PATHS)/worst_$${mode}_$$check.log; exit 1; }; \
 	done; done
 	@head -n 6 $(WORST_PATHS)/worst_*.rpt
+
+# Every path from m_axis_tready, setup at SS and hold at FF of each mode,
+# from the same inputs as the read-back
+TREADY_PATHS := $(BUILD)/tready_paths
+
+tready-paths:
+	test -f $(SIGNOFF_OUT)/parasitics/SS.spef
+	@mkdir -p $(TREADY_PATHS)
+	for mode in func shift; do for check in setup hold; do \
+	  case $$check in setup) corner=SS; libs="$(LIB_SLOW)";; hold) corner=FF; libs="$(LIB_FAST)";; esac; \
+	  env -i PATH="$$PATH" HOME=$(CURDIR)/$(TREADY_PATHS) \
+	    READBACK_LIBS="$$libs $(MACRO_LIB)" READBACK_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	    READBACK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef READBACK_SDC=$(HANDOFF)/$(GRADE)_$$mode.sdc \
+	    PATHS_CHECK=$$check PATHS_COUNT=1000 PATHS_FROM=m_axis_tready \
+	    PATHS_OUT=$(TREADY_PATHS)/tready_$${mode}_$$check.rpt \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/worst_paths.tcl \
+	    > $(TREADY_PATHS)/tready_$${mode}_$$check.log 2>&1 \
+	    || { grep "worst_paths:" $(TREADY_PATHS)/tready_$${mode}_$$check.log; exit 1; }; \
+	done; done
+	@head -n 4 $(TREADY_PATHS)/tready_*.rpt
 
 # The comparison against a read-back whose functional setup slack at SS
 # is moved by 5 ps, which no reference register explains.

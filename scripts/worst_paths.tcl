@@ -2,7 +2,8 @@
 # worst_paths.tcl  Worst setup or hold endpoints of one mode
 # ---------------------------------------------------------------
 # Usage: the read-back environment of sdc_readback.tcl, with
-# PATHS_CHECK=setup|hold, PATHS_COUNT=N and PATHS_OUT=report.
+# PATHS_CHECK=setup|hold, PATHS_COUNT=N and PATHS_OUT=report, and
+# PATHS_FROM=PORT for the paths of one input port alone.
 
 if {[catch {
     foreach lib $::env(READBACK_LIBS) { read_liberty $lib }
@@ -23,7 +24,16 @@ proc unit_of {pin} {
 }
 
 set delay [expr {$::env(PATHS_CHECK) eq "setup" ? "max" : "min"}]
-set ends [find_timing_paths -path_delay $delay -group_path_count $::env(PATHS_COUNT) \
+set from {}
+if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
+    set ports [get_ports -quiet $::env(PATHS_FROM)]
+    if {[llength $ports] == 0} {
+        puts "worst_paths: cannot check: no port $::env(PATHS_FROM)"
+        exit 2
+    }
+    set from [list -from $ports]
+}
+set ends [find_timing_paths {*}$from -path_delay $delay -group_path_count $::env(PATHS_COUNT) \
     -endpoint_path_count 1 -sort_by_slack]
 if {[llength $ends] == 0} {
     puts "worst_paths: cannot check: no timed path"
