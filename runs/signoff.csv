@@ -33,3 +33,37 @@ rpu-1150,setup_slack_ns,0.02226
 rpu-1150,synth_cells,67477
 rpu-1150,timed_endpoints,72261
 rpu-1150,wire_length_um,866550
+rpu-1150-eco1,bench_frame_latency_core_cycles,535913
+rpu-1150-eco1,bench_frame_latency_cycles,535916
+rpu-1150-eco1,bench_frame_latency_port_cycles,535916
+rpu-1150-eco1,bench_pixel_interval_cycles,4
+rpu-1150-eco1,cell_area_um2,12353
+rpu-1150-eco1,core_area_um2,41262.6
+rpu-1150-eco1,die_area_um2,43147.5
+rpu-1150-eco1,excepted_endpoints,2850
+rpu-1150-eco1,exceptions,12
+rpu-1150-eco1,hold_slack_ns,0.006888
+rpu-1150-eco1,max_delays_ns,0.87
+rpu-1150-eco1,period_ns,0.87
+rpu-1150-eco1,power_mw,76.9249
+rpu-1150-eco1,setup_slack_ns,0.02226
+rpu-1150-eco1,synth_cells,67287
+rpu-1150-eco1,timed_endpoints,72263
+rpu-1150-eco1,wire_length_um,866652
+rpu-eco1,bench_frame_latency_core_cycles,535913
+rpu-eco1,bench_frame_latency_cycles,535916
+rpu-eco1,bench_frame_latency_port_cycles,535916
+rpu-eco1,bench_pixel_interval_cycles,4
+rpu-eco1,cell_area_um2,12297.5
+rpu-eco1,core_area_um2,41262.6
+rpu-eco1,die_area_um2,43147.5
+rpu-eco1,excepted_endpoints,2850
+rpu-eco1,exceptions,12
+rpu-eco1,hold_slack_ns,0.007905
+rpu-eco1,max_delays_ns,0.943
+rpu-eco1,period_ns,0.943
+rpu-eco1,power_mw,73.4664
+rpu-eco1,setup_slack_ns,0.013781
+rpu-eco1,synth_cells,66425
+rpu-eco1,timed_endpoints,72263
+rpu-eco1,wire_length_um,890906

@@ -20,7 +20,8 @@ if {[catch {
 proc unit_of {pin} {
     set name [get_full_name $pin]
     if {[string first / $name] < 0} { return "port" }
-    return [lindex [split $name .] 0]
+    regsub {/[^/]*$} $name "" instance
+    return [lindex [split $instance .] 0]
 }
 
 set delay [expr {$::env(PATHS_CHECK) eq "setup" ? "max" : "min"}]
