@@ -28,7 +28,7 @@ define run_stage
 	  { grep -E "FLOW-ERROR|Error" $(BUILD)/logs/$(1).log | tail -5; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; }
 endef
 
-.PHONY: rules floorplan place cts route final eco ci-place check-floorplan rule-report handoff-rule-report pictures check-negative layout-picture
+.PHONY: rules floorplan place cts route final eco ci-place check-floorplan rule-report handoff-rule-report pictures check-negative layout-picture eco-picture
 
 # ---------------------------------------------------------------
 # Manufacturability rules
@@ -181,6 +181,16 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > /dev/null
 	STAGE_DEF=$(BUILD)/3_place/$(DESIGN).def PICTURE=$(BUILD)/pictures/3_place_congestion.png HEATMAP=routing \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/congestion.log
+
+# The wiring of a metal-only change, around the spares that it uses
+ECO_PICTURE_AREA ?= 232 66 275 112
+
+eco-picture:
+	@mkdir -p $(BUILD)/pictures
+	sed -n 's/^Nets rerouted: //p' $(BUILD)/reports/7_eco/mask_layers.txt | tr ' ' '\n' > $(BUILD)/pictures/eco_nets.txt
+	STAGE_DEF=$(BUILD)/7_eco/$(DESIGN).def PICTURE=$(BUILD)/pictures/eco.png PICTURE_NETS=$(BUILD)/pictures/eco_nets.txt \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/eco_picture.tcl > /dev/null
+	convert $(BUILD)/pictures/eco.png -resize 500x -colors 64 runs/$(GRADE)_change.png
 
 # The README's picture, drawn from the ECO database and reduced in size
 LAYOUT_PICTURE ?= runs/layout.png

@@ -23,7 +23,9 @@ The run recorded here took 1.2 s, and its results are in
 release 1.2 (commit 7c5da9e), which are equal to release 1.1's byte for
 byte, gave the same figures, and so did the trial on the abstracts of
 both designs with spare cells (runs R32 and R33, commit b22951c), again
-equal to release 1.1's.
+equal to release 1.1's, and on the abstracts of the two designs after
+the metal-only change (runs R38 and R39, layouts of commit f10dfc2),
+which are equal to release 1.1's as well.
 
 The figures of the run are given in the table below.
 

@@ -56,6 +56,10 @@ R32   r31_spares                   sign-off    +13.8 s   0       +7.9 s      3  
 R33   r31_spares (f)               sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
 R34   r34_release                  sign-off    +13.8 s   0       +7.9 s      3         0      23,700 um2
 R35   r34_release (f)              sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
+R36   r36_eco1 (i)                 sign-off    --        --      --          (j)       0      23,700 um2
+R37   r36_eco1 (f, i)              sign-off    --        --      --          (j)       0      23,756 um2
+R38   r36_eco1 (k)                 sign-off    +13.8 s   0       +7.9 s      (j)       0      23,700 um2
+R39   r36_eco1 (f, k)              sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
@@ -75,4 +79,10 @@ check. Its layout is R23's. (h) The first layouts with spare cells, on which the
 sign-off command ran only some groups with ``--only``: structure,
 equivalence and RTL on both, with placement, LVS, electrical, gatesim,
 DRC and routing on ``rpu`` and slack and clocks on the grade. ``rpu``'s
-figures are the flow's, and the grade's layout is R33's.
+figures are the flow's, and the grade's layout is R33's. (i) The first layouts after the metal-only
+change, on which the sign-off command ran frozen, structure, equivalence
+and RTL only, with frozen in error until its start became the base's DEF.
+R37's connection list was replaced before R39. (j) The change reroutes
+its nets alone and runs no global route of the design, so the base's
+overflow stands. (k) ``rpu-eco1`` and ``rpu-1150-eco1``, the bases of R32
+and R33 after the metal-only change, whose area and cells are the bases'.

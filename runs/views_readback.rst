@@ -121,14 +121,14 @@ to the rows, the sites and the reserved-track pitch. ``check_placement``
 found no violation. With both clocks propagated and zero external delay
 the boundary paths gave the figures below.
 
-======  =====  =========  ===========  ===========  ===========  ================  ===========  ================
-Corner  Check  Endpoints  R23          R15          R07 copy     rpu-1150, R28     R32          rpu-1150, R33
-======  =====  =========  ===========  ===========  ===========  ================  ===========  ================
-Slow    Setup  104        +384.3 ps    +431.1 ps    +407.9 ps    +395.6 ps         +383.9 ps    +412.3 ps
-Slow    Hold   104        -261.5 ps    -152.5 ps    -216.4 ps    -215.2 ps         -223.7 ps    -171.1 ps
-Fast    Setup  104        +651.1 ps    +674.1 ps    +667.0 ps    +618.4 ps         +656.3 ps    +618.8 ps
-Fast    Hold   104        -149.0 ps    -93.2 ps     -129.3 ps    -124.4 ps         -132.7 ps    -102.1 ps
-======  =====  =========  ===========  ===========  ===========  ================  ===========  ================
+======  =====  =========  ===========  ===========  ===========  ================  ===========  ================  ===========  =================
+Corner  Check  Endpoints  R23          R15          R07 copy     rpu-1150, R28     R32          rpu-1150, R33     eco1, R38    1150-eco1, R39
+======  =====  =========  ===========  ===========  ===========  ================  ===========  ================  ===========  =================
+Slow    Setup  104        +384.3 ps    +431.1 ps    +407.9 ps    +395.6 ps         +383.9 ps    +412.3 ps         +383.9 ps    +412.3 ps
+Slow    Hold   104        -261.5 ps    -152.5 ps    -216.4 ps    -215.2 ps         -223.7 ps    -171.1 ps         -260.6 ps    -171.0 ps
+Fast    Setup  104        +651.1 ps    +674.1 ps    +667.0 ps    +618.4 ps         +656.3 ps    +618.8 ps         +656.3 ps    +618.8 ps
+Fast    Hold   104        -149.0 ps    -93.2 ps     -129.3 ps    -124.4 ps         -132.7 ps    -102.1 ps         -145.7 ps    -102.0 ps
+======  =====  =========  ===========  ===========  ===========  ================  ===========  ================  ===========  =================
 
 The grade's column was read back from the views of the release 1.2
 build (run R28, commit 00144da), with its trial top clocked at 870 ps.
@@ -141,7 +141,16 @@ spare cells, read back in the clone of R32 and R33 (commit b22951c),
 whose layouts the release runs R34 and R35 repeat bit for bit. Their
 views give ``m_axis_tvalid`` a clock-to-output of 484.4 ps slow and
 261.6 ps fast in ``rpu``, and 408.9 and 228.3 ps in ``rpu-1150``, and
-both GDS read-backs found no mismatch.
+both GDS read-backs found no mismatch. The last two columns are the
+designs after the metal-only change, ``rpu-eco1`` and ``rpu-1150-eco1``,
+read back from the views of R38 and R39 (layouts of commit f10dfc2) with
+no mismatch in the views or the GDS. In ``rpu-eco1`` the change's
+register is a new endpoint of ``m_axis_tready`` with a shorter path than
+any of the base's, and with no delay outside the block and no chip clock
+tree it sets the hold figure of the empty top
+(-260.6 ps slow, -145.7 ps fast). Counted from the hand-off SDC's
+reference, that path meets hold by +23.5 ps at FF (``make tready-paths``,
+runs/r40_release.rst).
 
 The hold misses are at the inputs, with no delay outside the block and
 no chip clock tree. The worst is ``m_axis_tready`` in every layout, and
