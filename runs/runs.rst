@@ -60,6 +60,10 @@ R36   r36_eco1 (i)                 sign-off    --        --      --          (j)
 R37   r36_eco1 (f, i)              sign-off    --        --      --          (j)       0      23,756 um2
 R38   r36_eco1 (k)                 sign-off    +13.8 s   0       +7.9 s      (j)       0      23,700 um2
 R39   r36_eco1 (f, k)              sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
+R40   r40_release                  sign-off    +13.8 s   0       +7.9 s      3         0      23,700 um2
+R41   r40_release (f)              sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
+R42   r40_release (k)              sign-off    +13.8 s   0       +7.9 s      (j)       0      23,700 um2
+R43   r40_release (f, k)           sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
