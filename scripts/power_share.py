@@ -73,7 +73,11 @@ def main():
     activity = os.path.join(work, "activity.saif")
     if os.path.exists(activity):
         os.remove(activity)
-    args = f"{workload} +cases={os.path.join(ROOT, 'tests', 'cases')} +period_ns={period_ns}"
+    # The run starts in the work folder, so the vectors are named from the
+    # root and a relative +cases of the design's run is dropped.
+    cases = os.path.join(ROOT, bench.get("data", ["tests/cases"])[0])
+    workload = " ".join(arg for arg in workload.split() if not arg.startswith("+cases="))
+    args = f"{workload} +cases={cases} +period_ns={period_ns}"
     command = template.format(files=file_list, top=bench["top"], dut=design["top"], seed=options.seed,
                               activity=activity, start=int(options.from_ns * TICKS_PER_NS),
                               stop=int(options.to_ns * TICKS_PER_NS), args=args)
