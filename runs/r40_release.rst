@@ -99,9 +99,14 @@ routed with router DRC 0 and 0 failed checks (runs/chip_trial.rst).
 4 Not run
 =========
 
-The views, the read-backs, the path comparisons and the trial chip of the
-changed designs ran on the record runs' layouts, not in the release
-clone, since R42 and R43 repeat those layouts bit for bit. No power
-share by group (``make power-share``) was run for the changed designs;
-their workload power is the sign-off command's (73.5 and 76.9 mW, as the
-bases').
+The views, the read-backs, the path comparisons, the power share and the
+trial chip of the changed designs ran on the record runs' layouts, not in
+the release clone, since R42 and R43 repeat those layouts bit for bit.
+``make power-share`` gave 51.59 mW for ``rpu-eco1`` and 55.06 mW for
+``rpu-1150-eco1`` in the workload window, the bases' figures of release
+1.3, once the script named the patched copy's vectors from the project
+root (its first run on ``rpu-eco1`` failed on a missing vector file).
+``make check-scripts-negative`` ran on ``rpu-eco1`` and saw every own
+check fail on its bad input, the spare used outside the list included.
+``make sdc-readback-negative`` failed on a moved slack for both changed
+designs, as it must.
