@@ -170,7 +170,7 @@ $(LINT_STUBS): scripts/liberty_stubs.py
 	python3 scripts/liberty_stubs.py $@ ICGx1_ASAP7_75t_R,fakeram_256x128 \
 	    $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIB)
 
-lint: $(LINT_STUBS)
+lint: $(LINT_STUBS) $(RTL_FILES)
 	$(LINT_RUN) $(RTL_FILES)
 	verilator --lint-only --top-module $(DESIGN) $(LINT_STUBS) $(RTL_FILES)
 
@@ -268,10 +268,11 @@ ci:
 
 # The own checks run after a failed sign-off too, and the target fails
 # if any of the three failed. SIGNOFF_FLAGS=--record writes the run's
-# figures to runs/signoff.csv.
+# figures to runs/signoff.csv. A changed design's synthesis is built
+# here, since its layout comes from the base and not from that netlist.
 SIGNOFF_FLAGS ?=
 
-signoff: eco $(DESIGN_JSON)
+signoff: eco synth $(DESIGN_JSON)
 	status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory rule-report || status=1; \
@@ -311,7 +312,7 @@ SIGNOFF_OUT      ?= build/signoff/$(GRADE)
 
 .PHONY: sdc-readback sdc-readback-negative path-groups worst-paths tready-paths abstract-compare
 
-sdc-readback:
+sdc-readback: views
 	test -f $(SIGNOFF_OUT)/report.json
 	rm -rf $(SDC_READBACK)
 	mkdir -p $(SDC_READBACK)
@@ -329,7 +330,7 @@ sdc-readback:
 
 # Worst setup path of each path group that the run records follow, at
 # SS in the functional mode, from the same inputs as the read-back
-path-groups:
+path-groups: views
 	test -f $(SIGNOFF_OUT)/parasitics/SS.spef
 	@mkdir -p $(SDC_READBACK)
 	env -i PATH="$$PATH" HOME=$(CURDIR)/$(SDC_READBACK) \
@@ -347,7 +348,7 @@ WORST_HOLD  ?= 10
 
 WORST_PATHS := $(BUILD)/worst_paths
 
-worst-paths:
+worst-paths: views
 	test -f $(SIGNOFF_OUT)/parasitics/SS.spef
 	@mkdir -p $(WORST_PATHS)
 	for mode in func shift; do for check in setup hold; do \
@@ -367,7 +368,7 @@ worst-paths:
 # from the same inputs as the read-back
 TREADY_PATHS := $(BUILD)/tready_paths
 
-tready-paths:
+tready-paths: views
 	test -f $(SIGNOFF_OUT)/parasitics/SS.spef
 	@mkdir -p $(TREADY_PATHS)
 	for mode in func shift; do for check in setup hold; do \
@@ -401,7 +402,7 @@ sdc-readback-negative:
 # commit (2679893).
 ABSTRACT_SHA256 := 7a59e3fd81731d33086cfba5de0642b269d6b89df0ddc5b684779c871cd41174
 
-abstract-compare:
+abstract-compare: eco
 	test -f $(BUILD)/7_eco/$(DESIGN).lef
 	echo "$(ABSTRACT_SHA256)  $(BUILD)/7_eco/$(DESIGN).lef" | sha256sum --check --strict
 	@echo "abstract-compare: the $(GRADE) abstract equals release 1.1's"
@@ -426,7 +427,7 @@ views-readback: views
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt $(READBACK)/readback_gds.rpt
 	@cat $(READBACK)/readback.rpt $(READBACK)/readback_gds.rpt
 
-power-share: eco $(DESIGN_JSON)
+power-share: eco $(DESIGN_JSON) $(SYNTH_NETLIST)
 	python3 scripts/power_share.py $(BUILD)/7_eco/$(DESIGN).v $(POWER) --design $(DESIGN_JSON)
 	POWER_DEF=$(BUILD)/7_eco/$(DESIGN).def POWER_SPEF=$(BUILD)/7_eco/$(DESIGN).spef POWER_SAIF=$(POWER)/activity.saif \
 	  POWER_SCOPE=rpu_tb/dut REPORT=$(POWER)/power_share.rpt \

@@ -2,8 +2,9 @@
 # checks.mk  Scan, reset and target checks beside sign-off
 # ---------------------------------------------------------------
 # Included by the Makefile after tools/tools.mk and tools/verify.mk.
-# The checks read what the flow has built and build nothing themselves,
-# so a missing netlist, database or report fails the check.
+# Each check depends on the netlists, sources and layout that it reads,
+# so make builds them first. A report of the sign-off run (the bench
+# log) is not rebuilt here, and a missing one fails the check.
 
 VERIFY_DIR    = $(BUILD)/verify
 SCAN_NETLIST ?= $(BUILD)/7_eco/$(DESIGN).v
@@ -18,10 +19,10 @@ check-scripts: check-scan check-reset check-targets check-pins check-spares
 # ---------------------------------------------------------------
 # Scan shift through every chain
 # ---------------------------------------------------------------
-check-scan:
+check-scan: eco
 	scripts/scan_shift_check $(SCAN_NETLIST) --work $(VERIFY_DIR)/scan --seed $(CHECK_SEED)
 
-check-scan-placed:
+check-scan-placed: $(BUILD)/3_place/$(DESIGN).odb
 	scripts/scan_shift_check $(BUILD)/3_place/$(DESIGN).v --work $(VERIFY_DIR)/scan_placed --seed $(CHECK_SEED)
 
 # ---------------------------------------------------------------
@@ -29,10 +30,10 @@ check-scan-placed:
 # ---------------------------------------------------------------
 check-reset: check-reset-rtl check-reset-netlist
 
-check-reset-rtl:
+check-reset-rtl: $(RTL_FILES)
 	scripts/reset_check --rtl $(RTL_FILES) --work $(VERIFY_DIR)/reset --seed $(CHECK_SEED)
 
-check-reset-netlist:
+check-reset-netlist: $(SYNTH_NETLIST)
 	scripts/reset_check --netlist $(SYNTH_NETLIST) --work $(VERIFY_DIR)/reset --seed $(CHECK_SEED)
 
 # ---------------------------------------------------------------
@@ -43,7 +44,7 @@ check-reset-netlist:
 TARGETS_FLAGS ?= $(if $(IS_ECO_GRADE),--floorplan-def build/$(BASE_GRADE)/2_floorplan/$(DESIGN).def \
                      --synth-netlist build/$(BASE_GRADE)/1_synth/$(DESIGN).v)
 
-check-targets:
+check-targets: eco $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)/reports
 	scripts/targets_check --bench-log $(BENCH_LOG) --work $(VERIFY_DIR)/targets $(TARGETS_FLAGS) \
 	    | tee $(BUILD)/reports/targets.txt
@@ -57,7 +58,7 @@ check-targets:
 PIN_LIST    = flow/rpu/pins.txt
 RELEASE_DEF ?=
 
-check-pins:
+check-pins: eco
 	$(PYTHON) scripts/pin_list.py compare $(PIN_LIST) $(BUILD)/7_eco/$(DESIGN).def
 
 pin-list:
@@ -76,13 +77,13 @@ pin-list:
 SPARE_DEF  ?= $(BUILD)/7_eco/$(DESIGN).def
 SPARE_USED ?= $(if $(IS_ECO_GRADE),$(BUILD)/7_eco/spares_used.txt)
 
-check-spares:
+check-spares: eco
 	@mkdir -p $(BUILD)/reports
 	test -f $(SPARE_DEF)
 	STAGE_DEF=$(SPARE_DEF) SPARE_USED=$(SPARE_USED) $(PNR_RUN) scripts/spare_check.tcl | tee $(BUILD)/reports/spares.txt
 
 # The spare table of the integration notes, one file a design
-spare-table:
+spare-table: eco
 	test -f $(SPARE_DEF)
 	STAGE_DEF=$(SPARE_DEF) SPARE_TABLE=doc/spares_$(GRADE).rst SPARE_SOURCE="$(RULE_REPORT_SOURCE)" \
 	  SPARE_DESIGN=$(GRADE) SPARE_USED=$(SPARE_USED) $(PNR_RUN) scripts/spare_table.tcl
@@ -95,7 +96,7 @@ spare-table:
 PYTHON  ?= $(or $(PYTHON_EXE),python3)
 PIN_DEF ?= $(BUILD)/7_eco/$(DESIGN).def
 
-pin-table:
+pin-table: eco
 	test -f $(PIN_DEF)
 	$(PYTHON) scripts/pin_table.py $(PIN_DEF) --output doc/pin_table.rst
 
@@ -115,7 +116,7 @@ define expect_failure
 	@grep -E '$(3)' $(NEGATIVE_DIR)/$(1).log | head -n 3 | sed 's/^/    /'
 endef
 
-check-scripts-negative:
+check-scripts-negative: eco $(SYNTH_NETLIST)
 	@rm -rf $(NEGATIVE_DIR)
 	@mkdir -p $(NEGATIVE_DIR)
 	tests/negative/faulty_netlist scan_cut $(SCAN_NETLIST) $(NEGATIVE_DIR)/scan_cut.v

@@ -7,7 +7,7 @@ CHIP_DIR ?= build/chip_trial
 
 .PHONY: chip-trial
 
-chip-trial: $(RULES)
+chip-trial: $(RULES) $(if $(filter $(CHIP_LEF),$(BUILD)/7_eco/$(DESIGN).lef),eco)
 	@mkdir -p $(CHIP_DIR)
 	CHIP_LEF=$(CHIP_LEF) CHIP_DIR=$(CHIP_DIR) \
 	  $(PNR_RUN) scripts/chip_trial.tcl > $(CHIP_DIR)/chip_trial.log 2>&1 || \
