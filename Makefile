@@ -17,10 +17,13 @@ export THREADS ?= 8
 # Each grade builds in its own folder and signs off under its own name.
 # rpu-eco1 and rpu-1150-eco1 are the same two designs after the first
 # metal-only change (release 1.4), built from each base's final layout.
+# rpu-b0 is the next full-mask base of the 943 ps design (release 1.5),
+# laid out afresh from its own patched copy of the sources.
 export GRADE ?= rpu
 BASE_GRADES  := rpu rpu-1150
 ECO_GRADES   := rpu-eco1 rpu-1150-eco1
-GRADES       := $(BASE_GRADES) $(ECO_GRADES)
+B0_GRADES    := rpu-b0
+GRADES       := $(BASE_GRADES) $(ECO_GRADES) $(B0_GRADES)
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES), not $(GRADE))
 endif
@@ -29,12 +32,25 @@ BASE_GRADE_rpu           := rpu
 BASE_GRADE_rpu-1150      := rpu-1150
 BASE_GRADE_rpu-eco1      := rpu
 BASE_GRADE_rpu-1150-eco1 := rpu-1150
+BASE_GRADE_rpu-b0        := rpu
 export BASE_GRADE        := $(BASE_GRADE_$(GRADE))
 IS_ECO_GRADE             := $(filter $(GRADE),$(ECO_GRADES))
+IS_B0_GRADE              := $(filter $(GRADE),$(B0_GRADES))
+PATCHED_BENCH            := $(IS_ECO_GRADE)$(IS_B0_GRADE)
+
+# B0_STEP=N builds rpu-b0 with only its first N patches, in a folder of
+# its own, to measure each power measure on its own layout.
+B0_STEP ?=
+ifneq ($(B0_STEP),)
+ifeq ($(IS_B0_GRADE),)
+$(error B0_STEP applies to rpu-b0 only)
+endif
+endif
+LEVEL := $(GRADE)$(if $(B0_STEP),-step$(B0_STEP))
 
 # The constraints know the two bases; a changed design keeps its base's.
 export RPU_GRADE := $(BASE_GRADE)
-export BUILD     := build/$(GRADE)
+export BUILD     := build/$(LEVEL)
 
 CORE_PERIOD_NS_rpu      := 0.943
 CORE_PERIOD_NS_rpu-1150 := 0.870
@@ -74,10 +90,13 @@ export MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 # changed design reads the same list from the patched copy (eco/).
 RTL_FILES_BASE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO_SRC        := build/eco1/src
-ifeq ($(IS_ECO_GRADE),)
-export RTL_FILES := $(RTL_FILES_BASE)
-else
+B0_SRC         := build/b0$(if $(B0_STEP),-step$(B0_STEP))/src
+ifneq ($(IS_ECO_GRADE),)
 export RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES_BASE))
+else ifneq ($(IS_B0_GRADE),)
+export RTL_FILES := $(addprefix $(B0_SRC)/,$(RTL_FILES_BASE))
+else
+export RTL_FILES := $(RTL_FILES_BASE)
 endif
 export SDC       := constraints/rpu.sdc
 
@@ -97,20 +116,27 @@ else
 DESIGN_JSON := $(BUILD)/design.json
 endif
 
-ifeq ($(IS_ECO_GRADE),)
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_RUN    := signoff run $(SIGNOFF_CONFIG) -D level=$(GRADE) -D design_file=$(DESIGN_JSON)
-DESIGN_SOURCE  := design.json
-else
+ifneq ($(IS_ECO_GRADE),)
 SIGNOFF_CONFIG := signoff/$(DESIGN)-eco1.toml
 SIGNOFF_RUN    := signoff run $(SIGNOFF_CONFIG) -D level=$(GRADE) -D base=$(BASE_GRADE) -D design_file=$(DESIGN_JSON)
 DESIGN_SOURCE  := $(ECO_SRC)/design.json
+COPY_PREFIX    := $(ECO_SRC)
+else ifneq ($(IS_B0_GRADE),)
+SIGNOFF_CONFIG := signoff/$(DESIGN)-b0.toml
+SIGNOFF_RUN    := signoff run $(SIGNOFF_CONFIG) -D level=$(LEVEL) -D base=$(BASE_GRADE) -D design_file=$(DESIGN_JSON)
+DESIGN_SOURCE  := $(B0_SRC)/design.json
+COPY_PREFIX    := $(B0_SRC)
+else
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_RUN    := signoff run $(SIGNOFF_CONFIG) -D level=$(GRADE) -D design_file=$(DESIGN_JSON)
+DESIGN_SOURCE  := design.json
+COPY_PREFIX    :=
 endif
 
 $(BUILD)/design.json: $(DESIGN_SOURCE)
 	@mkdir -p $(@D)
 	python3 scripts/design_copy.py $(DESIGN_SOURCE) $@ --period-ns $(CORE_PERIOD_NS_$(GRADE)) \
-	    $(if $(IS_ECO_GRADE),--prefix $(ECO_SRC))
+	    $(if $(COPY_PREFIX),--prefix $(COPY_PREFIX))
 
 
 # ---------------------------------------------------------------
@@ -119,18 +145,20 @@ $(BUILD)/design.json: $(DESIGN_SOURCE)
 # $(call stamp,NAME,FILES) names $(BUILD)/stamps/NAME.sha256, which
 # holds the SHA-256 of FILES and is rewritten only when that changes,
 # so a stage that depends on it reruns on a change of content and not
-# of a date.
+# of a date. $(call stamp_at,FILE,FILES) puts it beside a copy that
+# several designs share.
 STAMPS := $(BUILD)/stamps
 
 define stamp_rule
-$(STAMPS)/$(1).sha256: $(2) FORCE
+$(1): $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "stamp: $(1) changed"; fi
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "stamp: $(notdir $(1)) changed"; fi
 stamp_defined_$(1) := 1
 endef
 
-stamp = $(if $(stamp_defined_$(1)),,$(eval $(call stamp_rule,$(1),$(2))))$(STAMPS)/$(1).sha256
+stamp_at = $(if $(stamp_defined_$(1)),,$(eval $(call stamp_rule,$(1),$(2))))$(1)
+stamp    = $(call stamp_at,$(STAMPS)/$(1).sha256,$(2))
 
 .PHONY: FORCE
 FORCE:
@@ -150,7 +178,7 @@ ECO_COPY_INPUTS := design.json $(shell find rtl tb tests model -name __pycache__
 
 eco-src: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: $(call stamp,eco_src,$(ECO_COPY_INPUTS) $(ECO_PATCHES))
+$(ECO_SRC)/design.json: $(call stamp_at,$(dir $(ECO_SRC))eco_src.sha256,$(ECO_COPY_INPUTS) $(ECO_PATCHES))
 	rm -rf $(ECO_SRC).tmp
 	mkdir -p $(ECO_SRC).tmp
 	cp -r --parents $(ECO_COPY_INPUTS) $(ECO_SRC).tmp/
@@ -161,9 +189,52 @@ $(ECO_SRC)/design.json: $(call stamp,eco_src,$(ECO_COPY_INPUTS) $(ECO_PATCHES))
 $(addprefix $(ECO_SRC)/,$(RTL_FILES_BASE)): $(ECO_SRC)/design.json
 
 # ---------------------------------------------------------------
+# Patched copy of the B0 stepping
+# ---------------------------------------------------------------
+# B0 starts from the metal-only change's patched copy and applies its
+# own RTL patches in b0/. Its bench is that copy's patched bench, which
+# reads its vectors from the change's copy, so B0's copy depends on it
+# and its bench, vectors and model must equal the change's byte for
+# byte. A B0 patch may touch the RTL and the design file's RTL list
+# only.
+B0_PATCHES_ALL := $(sort $(wildcard b0/b0_*.patch))
+B0_PATCHES     := $(if $(B0_STEP),$(wordlist 1,$(B0_STEP),$(B0_PATCHES_ALL)),$(B0_PATCHES_ALL))
+
+.PHONY: b0-src
+
+b0-src: $(B0_SRC)/design.json
+
+$(B0_SRC)/design.json: $(ECO_SRC)/design.json $(call stamp_at,$(dir $(B0_SRC))b0_src.sha256,$(ECO_COPY_INPUTS) $(ECO_PATCHES) $(B0_PATCHES) scripts/patch_scope.py)
+	python3 scripts/patch_scope.py $(B0_PATCHES)
+	rm -rf $(B0_SRC).tmp
+	mkdir -p $(B0_SRC).tmp
+	cp -r $(ECO_SRC)/. $(B0_SRC).tmp/
+	for patch in $(B0_PATCHES); do patch -s -p1 -d $(B0_SRC).tmp < $$patch; done
+	for folder in tb tests model; do diff -r $(ECO_SRC)/$$folder $(B0_SRC).tmp/$$folder \
+	    || { echo "b0-src: $$folder differs from the change's copy"; exit 1; }; done
+	rm -rf $(B0_SRC)
+	mv $(B0_SRC).tmp $(B0_SRC)
+
+$(addprefix $(B0_SRC)/,$(RTL_FILES_BASE)): $(B0_SRC)/design.json
+
+# B0's clock-tree stage hangs each SRAM's own gate, not its pin, on the
+# tree, and fails if a macro is clocked past its gate. The gates come
+# with the first patch.
+ifneq ($(IS_B0_GRADE),)
+CTS_SCRIPT         := flow/b0/cts.tcl
+CTS_EXTRA          := flow/b0/macro_gates.tcl
+export MACRO_GATES := $(if $(filter b0/b0_1_sram_gating.patch,$(B0_PATCHES)),required,none)
+
+# A placement whose repair judged the target out of reach and stopped
+# early is not taken on to the clock tree.
+PLACE_CHECK = python3 tools/place_converged.py $(BUILD)/logs/3_place.log $(BUILD)/reports/3_place/summary.rpt \
+    --record $(BUILD)/reports/3_place/converged.txt || { rm -f $(STAGE_PLACE); exit 1; }
+endif
+
+# ---------------------------------------------------------------
 # Lint and model
 # ---------------------------------------------------------------
-.PHONY: lint model bench bench-eco1
+.PHONY: lint model bench bench-eco1 bench-b0
 
 $(LINT_STUBS): scripts/liberty_stubs.py
 	@mkdir -p $(@D)
@@ -181,11 +252,14 @@ model:
 comma        := ,
 BENCH_CHECKS := lock,design,bench,coverage,mutants$(if $(IS_ECO_GRADE),$(comma)faults)
 
-bench: $(DESIGN_JSON) $(if $(IS_ECO_GRADE),eco-src)
-	$(SIGNOFF_RUN) --only $(BENCH_CHECKS) --out build/signoff_bench/$(GRADE)
+bench: $(DESIGN_JSON) $(if $(IS_ECO_GRADE),eco-src) $(if $(IS_B0_GRADE),b0-src)
+	$(SIGNOFF_RUN) --only $(BENCH_CHECKS) --out build/signoff_bench/$(LEVEL)
 
 bench-eco1:
 	$(MAKE) --no-print-directory bench GRADE=rpu-eco1
+
+bench-b0:
+	$(MAKE) --no-print-directory bench GRADE=rpu-b0
 
 # ---------------------------------------------------------------
 # Synthesis
@@ -234,13 +308,17 @@ equiv: $(SYNTH_NETLIST)
 
 early: $(DESIGN_JSON)
 	test -f $(EARLY_DATABASE)
-	$(SIGNOFF_RUN) --early $(EARLY_DATABASE) --out build/signoff_early/$(GRADE)
+	$(SIGNOFF_RUN) --early $(EARLY_DATABASE) --out build/signoff_early/$(LEVEL)
 
 # ---------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------
-# Each step runs in order and the first failure ends the run.
-CI_STEPS := lint bench bench-eco1 synth slvt ci-place equiv early check-floorplan
+# Each step runs in order and the first failure ends the run. A step
+# written TARGET@GRADE runs for that design: the flow through global
+# placement, its proof and early sign-off run for the newest base.
+CI_FLOW_GRADE := rpu-b0
+CI_STEPS      := lint bench bench-eco1 bench-b0 \
+                 $(addsuffix @$(CI_FLOW_GRADE),synth slvt ci-place equiv early check-floorplan)
 
 .PHONY: ci slvt
 
@@ -251,7 +329,8 @@ ci:
 	@passed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    target=$${step%@*}; grade=$${step#$$target}; grade=$${grade#@}; \
+	    if $(MAKE) --no-print-directory $$target $${grade:+GRADE=$$grade}; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        echo "$$passed passed, 1 failed"; \
@@ -308,7 +387,7 @@ views: eco
 # that sign-off reported.  Needs make views and a sign-off run.
 SDC_READBACK     := $(BUILD)/sdc_readback
 SDC_READBACK_RUN ?= $(STA) -no_init -no_splash -exit -threads 2
-SIGNOFF_OUT      ?= build/signoff/$(GRADE)
+SIGNOFF_OUT      ?= build/signoff/$(LEVEL)
 
 .PHONY: sdc-readback sdc-readback-negative path-groups worst-paths tready-paths abstract-compare
 
@@ -416,7 +495,7 @@ abstract-compare: eco
 READBACK := $(BUILD)/readback
 POWER    := $(BUILD)/power
 
-.PHONY: views-readback power-share
+.PHONY: views-readback power-share power-run power-groups
 
 views-readback: views
 	rm -rf $(READBACK)
@@ -435,8 +514,23 @@ power-share: eco $(DESIGN_JSON) $(SYNTH_NETLIST)
 	  || { tail -n 5 $(POWER)/power.log; exit 1; }
 	@cat $(POWER)/power_share.rpt
 
+# The sign-off command's power check alone, on the final layout, in a
+# folder of its own, and its instance powers split by unit and kind
+# beside another run's (POWER_COMPARE, a sign-off output folder).
+POWER_RUN     ?= build/signoff_power/$(LEVEL)
+POWER_COMPARE ?=
+
+power-run: eco $(DESIGN_JSON)
+	$(SIGNOFF_RUN) --only power --out $(POWER_RUN)
+
+power-groups:
+	test -f $(POWER_RUN)/report.json
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_groups.py $(POWER_RUN) $(if $(POWER_COMPARE),--compare $(POWER_COMPARE)) \
+	    --output $(BUILD)/reports/power_groups.txt
+
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) $(HANDOFF) build/signoff/$(GRADE) build/signoff_bench/$(GRADE) build/signoff_early/$(GRADE)
+	rm -rf $(BUILD) $(HANDOFF) build/signoff/$(LEVEL) build/signoff_bench/$(LEVEL) build/signoff_early/$(LEVEL)

@@ -51,11 +51,21 @@ final: $(STAGE_FINAL)
 $(STAGE_FLOORPLAN): $(call stamp,floorplan,$(NETLIST_SYNTH) $(SDC) $(FLOW_LIB) $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.txt) $(RULES)
 	$(call run_stage,2_floorplan,$(FLOW_DIR)/lib/floorplan.tcl,$(NETLIST_SYNTH),$@)
 
+# A design may hold its placement to a converged repair (PLACE_CHECK,
+# a command run after the stage that fails and removes the result).
+PLACE_CHECK ?=
+
 $(STAGE_PLACE): $(STAGE_FLOORPLAN) $(call stamp,place,$(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan_stitch.tcl)
 	$(call run_stage,3_place,$(FLOW_DIR)/lib/place.tcl,$<,$@)
+	$(PLACE_CHECK)
 
-$(STAGE_CTS): $(STAGE_PLACE) $(call stamp,cts,$(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/util.tcl $(BLOCK_DIR)/clock.tcl)
-	$(call run_stage,4_cts,$(FLOW_DIR)/lib/cts.tcl,$<,$@)
+# A design may bring a clock-tree stage of its own (CTS_SCRIPT) with
+# the files that it sources (CTS_EXTRA).
+CTS_SCRIPT ?= $(FLOW_DIR)/lib/cts.tcl
+CTS_EXTRA  ?=
+
+$(STAGE_CTS): $(STAGE_PLACE) $(call stamp,cts,$(CTS_SCRIPT) $(FLOW_DIR)/lib/util.tcl $(BLOCK_DIR)/clock.tcl $(CTS_EXTRA))
+	$(call run_stage,4_cts,$(CTS_SCRIPT),$<,$@)
 
 $(STAGE_ROUTE): $(STAGE_CTS) $(call stamp,route,$(FLOW_DIR)/lib/route.tcl)
 	$(call run_stage,5_route,$(FLOW_DIR)/lib/route.tcl,$<,$@)

@@ -8,13 +8,14 @@
 
 VERIFY_DIR    = $(BUILD)/verify
 SCAN_NETLIST ?= $(BUILD)/7_eco/$(DESIGN).v
-BENCH_LOG    ?= build/signoff/$(GRADE)/bench/run.test=workload,seed=1$(if $(IS_ECO_GRADE),$(,)cases=cases).log
+BENCH_LOG    ?= build/signoff/$(LEVEL)/bench/run.test=workload,seed=1$(if $(PATCHED_BENCH),$(,)cases=cases).log
 CHECK_SEED   ?= 1
 
 .PHONY: check-scripts check-scan check-scan-placed check-reset check-reset-rtl check-reset-netlist \
-        check-targets check-pins check-spares check-scripts-negative pin-table pin-list spare-table
+        check-targets check-pins check-spares check-scripts-negative pin-table pin-list spare-table \
+        check-macro-gates
 
-check-scripts: check-scan check-reset check-targets check-pins check-spares
+check-scripts: check-scan check-reset check-targets check-pins check-spares $(if $(IS_B0_GRADE),check-macro-gates)
 
 # ---------------------------------------------------------------
 # Scan shift through every chain
@@ -89,6 +90,17 @@ spare-table: eco
 	  SPARE_DESIGN=$(GRADE) SPARE_USED=$(SPARE_USED) $(PNR_RUN) scripts/spare_table.tcl
 
 # ---------------------------------------------------------------
+# SRAM clock gates of B0
+# ---------------------------------------------------------------
+# Every macro is clocked through its own gate, with only buffers
+# between gate and pin, and the gate hangs on the ungated tree.
+MACRO_GATE_DEF ?= $(BUILD)/7_eco/$(DESIGN).def
+
+check-macro-gates: eco
+	test -f $(MACRO_GATE_DEF)
+	STAGE_DEF=$(MACRO_GATE_DEF) $(PNR_RUN) scripts/macro_gate_check.tcl
+
+# ---------------------------------------------------------------
 # Pin table of the integration notes
 # ---------------------------------------------------------------
 # Regenerates doc/pin_table.rst from the final layout; fails on a port
@@ -150,4 +162,11 @@ check-scripts-negative: eco $(SYNTH_NETLIST)
 	STAGE_DEF=$(SPARE_DEF) FAULTY_DEF=$(NEGATIVE_DIR)/spare_unlisted.def \
 	  $(PNR_RUN) tests/negative/spare_unlisted.tcl > $(NEGATIVE_DIR)/spare_unlisted_fault.log 2>&1
 	$(call expect_failure,spare_unlisted,env STAGE_DEF=$(NEGATIVE_DIR)/spare_unlisted.def SPARE_USED=$(SPARE_USED) $(PNR_RUN) scripts/spare_check.tcl,input A of spare_g00_[0-9]+_nand2x1 is not tied in its island)
+ifneq ($(IS_B0_GRADE),)
+	$(call expect_failure,patch_scope,python3 scripts/patch_scope.py b0/negative/bench.patch,touches tb/rpu_tb.sv)
+	STAGE_DEF=$(BUILD)/4_cts/$(DESIGN).def FAULTY_DEF=$(NEGATIVE_DIR)/macro_past_gate.def \
+	  $(PNR_RUN) b0/negative/macro_past_gate.tcl > $(NEGATIVE_DIR)/macro_past_gate_fault.log 2>&1
+	$(call expect_failure,macro_past_gate,env STAGE_DEF=$(NEGATIVE_DIR)/macro_past_gate.def MACRO_GATES=required \
+	    $(PNR_RUN) scripts/macro_gate_check.tcl,clock pin of u_frame_store.u_sram_a0.u_macro is reached past its gate)
+endif
 	@echo "negative: every check failed on its bad input"

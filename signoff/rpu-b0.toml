@@ -1,0 +1,119 @@
+# ---------------------------------------------------------------
+# rpu-b0.toml  Sign-off configuration of the B0 stepping
+# ---------------------------------------------------------------
+
+include = "signoff/rpu.limits.toml"
+name    = "$level"
+design  = "$design_file"
+
+# ---------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------
+# rpu-b0 is the 943 ps design laid out afresh from its own patched copy
+# of the sources, with the constraints of its base rpu. The Makefile
+# passes -D level, -D base and -D design_file; a build of the first N
+# patches alone (B0_STEP=N) signs off as rpu-b0-stepN.
+
+[vars]
+level       = "rpu-b0"
+base        = "rpu"
+design_file = "build/rpu-b0/design.json"
+
+[files]
+synth = "build/$level/1_synth/rpu.v"
+def   = "build/$level/7_eco/rpu.def"
+gds   = "build/$level/7_eco/rpu.gds"
+
+# ---------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------
+# Workload power at TT, with the power settings and workload of
+# rpu-eco1: 75% of that design's 73.47 mW.
+
+[[goal]]
+figure = "power_mw"
+max    = 55.0
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+# The SDC of the base: one file for both modes and grades, which
+# branches on SIGNOFF_MODE and RPU_GRADE.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rpu.sdc"]
+vars = { RPU_GRADE = "$base" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rpu.sdc"]
+vars = { RPU_GRADE = "$base" }
+
+# ---------------------------------------------------------------
+# Ports without a budget
+# ---------------------------------------------------------------
+# Clocks and resets come from the chip's trees and are driven like the
+# data ports.  The scan pins are idle in functional operation and get
+# a nominal budget there.
+
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128_model.sv"]
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_fifo.mem*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_fifo.write_gray*", "u_input_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_pix_n"]
+to     = ["u_egress.m_axis_tvalid", "u_input_fifo.s_axis_tready"]
+modes  = ["func"]
+reason = "the handshake flops are cleared by the raw ports at once, so that no transfer completes in reset; their data input holds the cleared value until the synchronized reset is released, so the asynchronous release cannot change them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pix_n"]
+modes  = ["func"]
+reason = "domain resets, asserted asynchronously and released through a synchronizer of each clock that they reset"
