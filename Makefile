@@ -209,7 +209,7 @@ $(B0_SRC)/design.json: $(ECO_SRC)/design.json $(call stamp_at,$(dir $(B0_SRC))b0
 	rm -rf $(B0_SRC).tmp
 	mkdir -p $(B0_SRC).tmp
 	cp -r $(ECO_SRC)/. $(B0_SRC).tmp/
-	for patch in $(B0_PATCHES); do patch -s -p1 -d $(B0_SRC).tmp < $$patch; done
+	for patch in $(B0_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(B0_SRC).tmp < $$patch; done
 	for folder in tb tests model; do diff -r $(ECO_SRC)/$$folder $(B0_SRC).tmp/$$folder \
 	    || { echo "b0-src: $$folder differs from the change's copy"; exit 1; }; done
 	rm -rf $(B0_SRC)
@@ -223,6 +223,7 @@ $(addprefix $(B0_SRC)/,$(RTL_FILES_BASE)): $(B0_SRC)/design.json
 ifneq ($(IS_B0_GRADE),)
 CTS_SCRIPT         := flow/b0/cts.tcl
 CTS_EXTRA          := flow/b0/macro_gates.tcl
+ECO_SCRIPT         := flow/b0/eco.tcl
 export MACRO_GATES := $(if $(filter b0/b0_1_sram_gating.patch,$(B0_PATCHES)),required,none)
 
 # A placement whose repair judged the target out of reach and stopped
@@ -358,7 +359,7 @@ signoff: eco synth $(DESIGN_JSON)
 	$(MAKE) --no-print-directory check-scripts || status=1; \
 	exit $$status
 
-HANDOFF := build/handoff/$(GRADE)
+HANDOFF := build/handoff/$(LEVEL)
 STA     ?= sta
 
 views: eco
@@ -462,6 +463,30 @@ tready-paths: views
 	    || { grep "worst_paths:" $(TREADY_PATHS)/tready_$${mode}_$$check.log; exit 1; }; \
 	done; done
 	@head -n 4 $(TREADY_PATHS)/tready_*.rpt
+
+# The SRAM read paths (setup at SS, from the macros' clock pins) and the
+# hold of the SRAM inputs (at FF) in the functional mode, from the same
+# inputs as the read-back
+SRAM_PATHS := $(BUILD)/sram_paths
+SRAM_PINS  := u_frame_store.u_sram_*.u_macro
+
+.PHONY: sram-paths
+
+sram-paths: views
+	test -f $(SIGNOFF_OUT)/parasitics/SS.spef
+	@mkdir -p $(SRAM_PATHS)
+	for check in setup hold; do \
+	  case $$check in setup) corner=SS; libs="$(LIB_SLOW)"; pins="PATHS_FROM_PINS=$(SRAM_PINS)/clk";; \
+	                  hold) corner=FF; libs="$(LIB_FAST)"; pins="PATHS_TO_PINS=$(SRAM_PINS)/*_in*";; esac; \
+	  env -i PATH="$$PATH" HOME=$(CURDIR)/$(SRAM_PATHS) $$pins \
+	    READBACK_LIBS="$$libs $(MACRO_LIB)" READBACK_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	    READBACK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef READBACK_SDC=$(HANDOFF)/$(GRADE)_func.sdc \
+	    PATHS_CHECK=$$check PATHS_COUNT=2000 PATHS_OUT=$(SRAM_PATHS)/sram_$$check.rpt \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/worst_paths.tcl \
+	    > $(SRAM_PATHS)/sram_$$check.log 2>&1 \
+	    || { grep "worst_paths:" $(SRAM_PATHS)/sram_$$check.log; exit 1; }; \
+	done
+	@head -n 4 $(SRAM_PATHS)/sram_*.rpt
 
 # The comparison against a read-back whose functional setup slack at SS
 # is moved by 5 ps, which no reference register explains.

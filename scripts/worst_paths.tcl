@@ -3,7 +3,9 @@
 # ---------------------------------------------------------------
 # Usage: the read-back environment of sdc_readback.tcl, with
 # PATHS_CHECK=setup|hold, PATHS_COUNT=N and PATHS_OUT=report, and
-# PATHS_FROM=PORT for the paths of one input port alone.
+# PATHS_FROM=PORT for the paths of one input port alone, or
+# PATHS_FROM_PINS / PATHS_TO_PINS (pin patterns) for the paths from or
+# to those pins.
 
 if {[catch {
     foreach lib $::env(READBACK_LIBS) { read_liberty $lib }
@@ -33,6 +35,15 @@ if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
         exit 2
     }
     set from [list -from $ports]
+}
+foreach {variable option} {PATHS_FROM_PINS -from PATHS_TO_PINS -to} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} { continue }
+    set pins [get_pins -quiet $::env($variable)]
+    if {[llength $pins] == 0} {
+        puts "worst_paths: cannot check: no pin $::env($variable)"
+        exit 2
+    }
+    lappend from $option $pins
 }
 set ends [find_timing_paths {*}$from -path_delay $delay -group_path_count $::env(PATHS_COUNT) \
     -endpoint_path_count 1 -sort_by_slack]
