@@ -277,7 +277,7 @@ def render(title, columns, runs):
         for index, label in enumerate(order):
             if label not in labels:
                 labels.insert(labels.index(order[index - 1]) + 1 if index else 0, label)
-    sources = names + ["change"] if len(names) > 1 else names
+    sources = names + ["difference"] if len(names) > 1 else names
     heads = [(header if index == 0 else "", source if len(names) > 1 else "", position, source)
              for position, (header, _, compared) in enumerate(columns) if compared or len(names) == 1
              for index, source in enumerate(sources)]
@@ -294,8 +294,8 @@ def render(title, columns, runs):
         line = label.ljust(width)
         for (_, _, position, source), size in zip(heads, sizes):
             values = [runs[name][label][position] if label in runs[name] else None for name in names]
-            if source == "change":
-                value = None if None in values else values[1] - values[0]
+            if source == "difference":
+                value = None if None in values else values[0] - values[1]
             else:
                 value = values[names.index(source)]
             decimals = columns[position][1]

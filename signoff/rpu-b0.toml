@@ -117,3 +117,21 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_pix_n"]
 modes  = ["func"]
 reason = "domain resets, asserted asynchronously and released through a synchronizer of each clock that they reset"
+
+# ---------------------------------------------------------------
+# Faults in the clock gating
+# ---------------------------------------------------------------
+# Each is a wrong gate enable in B0's patched copy, and the locked bench
+# must fail on it.
+
+[[fault]]
+patch = "b0/faults/lane_strobe_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "b0/faults/stage_first_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "b0/faults/sram_write_only.patch"
+fails = "bench"
