@@ -64,6 +64,8 @@ R40   r40_release                  sign-off    +13.8 s   0       +7.9 s      3  
 R41   r40_release (f)              sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
 R42   r40_release (k)              sign-off    +13.8 s   0       +7.9 s      (j)       0      23,700 um2
 R43   r40_release (f, k)           sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
+R44   r44_clean_signoff (k, l)     sign-off    +13.8 s   0       +7.9 s      (j)       0      23,700 um2
+R45   r44_clean_signoff (f, k, l)  sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
@@ -89,4 +91,5 @@ and RTL only, with frozen in error until its start became the base's DEF.
 R37's connection list was replaced before R39. (j) The change reroutes
 its nets alone and runs no global route of the design, so the base's
 overflow stands. (k) ``rpu-eco1`` and ``rpu-1150-eco1``, the bases of R32
-and R33 after the metal-only change, whose area and cells are the bases'.
+and R33 after the metal-only change, whose area and cells are the bases'. (l) ``make signoff`` alone from an empty build
+folder, at commit 0aa6f30.
