@@ -224,6 +224,12 @@ ifneq ($(IS_B0_GRADE),)
 CTS_SCRIPT         := flow/b0/cts.tcl
 CTS_EXTRA          := flow/b0/macro_gates.tcl
 ECO_SCRIPT         := flow/b0/eco.tcl
+
+# Hold is repaired once more in each mode with the fast corner alone.
+define ECO_EXTRA
+$(call run_stage,7_eco_hold,$(ECO_SCRIPT),$@,$@,ECO_CORNERS=fast)
+	$(call run_stage,7_eco_hold_shift,$(ECO_SCRIPT),$@,$@,ECO_CORNERS=fast RPU_MODE=shift)
+endef
 export MACRO_GATES := $(if $(filter b0/b0_1_sram_gating.patch,$(B0_PATCHES)),required,none)
 
 # A placement whose repair judged the target out of reach and stopped

@@ -84,14 +84,17 @@ $(STAGE_FINAL): $(STAGE_ROUTE) $(call stamp,final,$(FLOW_DIR)/lib/finish.tcl $(F
 STAGE_ECO = $(BUILD)/7_eco/$(DESIGN).odb
 
 ifeq ($(IS_ECO_GRADE),)
-# A design may bring an ECO stage of its own (ECO_SCRIPT).
+# A design may bring an ECO stage of its own (ECO_SCRIPT) and further
+# passes of it (ECO_EXTRA, recipe lines).
 ECO_SCRIPT ?= $(BLOCK_DIR)/eco.tcl
+ECO_EXTRA  ?=
 
 eco: $(STAGE_ECO)
 
 $(STAGE_ECO): $(STAGE_FINAL) $(call stamp,eco,$(ECO_SCRIPT) $(FLOW_DIR)/lib/abstract.tcl)
 	$(call run_stage,7_eco,$(ECO_SCRIPT),$<,$@)
 	$(call run_stage,7_eco_shift,$(ECO_SCRIPT),$@,$@,RPU_MODE=shift)
+	$(ECO_EXTRA)
 	$(call run_stage,7_eco_slow,$(FLOW_DIR)/lib/timing_view.tcl,$@,$@,VIEW_CORNER=slow)
 	$(call run_stage,7_eco_fast,$(FLOW_DIR)/lib/timing_view.tcl,$@,$@,VIEW_CORNER=fast)
 	$(GDS_MERGE) -rd def_file=$(BUILD)/7_eco/$(DESIGN).def -rd gds=$(BUILD)/7_eco/$(DESIGN).gds \

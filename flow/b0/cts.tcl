@@ -79,12 +79,25 @@ foreach item $macro_pins {
     }
     if {$best eq ""} { stage_fail "no leaf net for [[$iterm getInst] getName]" }
 
-    # The macro's gate, or the macro where it has none, hangs on the net
-    # that feeds the nearest leaf buffer, and a buffer of its own drives
-    # the pin. Gate and buffer take the place of the leaf level, so the
-    # macro is clocked with the registers. The gate's ICGx1 can't drive
-    # the 25 fF pin within the macro's slew table, so the buffer stays.
+    # The macro hangs on the net that feeds the nearest leaf buffer, and
+    # a buffer of its own drives the pin, so the macro is clocked with the
+    # registers. The gate's ICGx1 can't drive the 25 fF pin within the
+    # macro's slew table, so the buffer stays. Gate and buffer together
+    # took 91 ps at SS against about 40 ps for a leaf buffer, and the
+    # SRAM pins arrived up to 50 ps after the latest register (102 ps of
+    # skew in R49), so a gated macro hangs one level higher, on the net
+    # that feeds the leaf buffer's driver, and the pair replaces two
+    # levels.
     set parent [[[$best_driver getInst] findITerm A] getNet]
+    if {$moved ne $iterm} {
+        set upper_driver NULL
+        foreach other [$parent getITerms] {
+            if {[$other isOutputSignal]} { set upper_driver [$other getInst] }
+        }
+        if {$upper_driver ne "NULL" && [$upper_driver findITerm A] ne "NULL"} {
+            set parent [[$upper_driver findITerm A] getNet]
+        }
+    }
     $moved connect $parent
     if {$moved ne $iterm} {
         set gate [$moved getInst]

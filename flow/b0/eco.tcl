@@ -2,7 +2,12 @@
 # eco.tcl  Scripted ECO of B0 on the final database
 # ---------------------------------------------------------------
 
-set load_corners {slow fast}
+# ECO_CORNERS=fast times hold in a session of the fast corner alone, as
+# sign-off does. With both corners loaded, the port budgets count from
+# a mean clock arrival that is not the fast corner's own (186.3 against
+# sign-off's 168.1 ps at FF in R49), and scan-in paths into late gated
+# branches missed hold by up to 7.1 ps.
+set load_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
 set clock_tree_built 1
 source $::env(FLOW_DIR)/lib/load.tcl
 set_propagated_clock [all_clocks]
@@ -38,7 +43,7 @@ global_route -start_incremental
 # The shift pass runs with the scan-shift constraints, where scan_en is
 # timed, and repairs only the hold of the scan paths.
 set eco_mode [expr {[info exists ::env(RPU_MODE)] ? $::env(RPU_MODE) : "func"}]
-if {$eco_mode eq "func"} {
+if {$eco_mode eq "func" && [llength $load_corners] > 1} {
     repair_design -slew_margin $block(slew_margin) -feeder_margin $block(slew_margin)
     repair_timing -setup
 }
@@ -81,9 +86,14 @@ check_supplies
 save_stage 1
 extract_parasitics -allow_connection_faults -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(STAGE_OUT)].spef
-foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay max -group_path_count 10 -digits 1 > $::env(REPORTS)/setup_$corner.rpt
-    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $::env(REPORTS)/hold_$corner.rpt
+if {[llength $load_corners] > 1} {
+    foreach corner $load_corners {
+        report_checks -corner $corner -path_delay max -group_path_count 10 -digits 1 > $::env(REPORTS)/setup_$corner.rpt
+        report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $::env(REPORTS)/hold_$corner.rpt
+    }
+} else {
+    report_checks -path_delay max -group_path_count 10 -digits 1 > $::env(REPORTS)/setup_$load_corners.rpt
+    report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(REPORTS)/hold_$load_corners.rpt
 }
 report_worst_slack -max > $::env(REPORTS)/summary.rpt
 report_worst_slack -min >> $::env(REPORTS)/summary.rpt
