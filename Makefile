@@ -224,11 +224,14 @@ ifneq ($(IS_B0_GRADE),)
 CTS_SCRIPT         := flow/b0/cts.tcl
 CTS_EXTRA          := flow/b0/macro_gates.tcl
 ECO_SCRIPT         := flow/b0/eco.tcl
+ECO_EXTRA_FILES    := flow/b0/trunk.tcl flow/b0/trunk_jogs.tcl
 
-# Hold is repaired once more in each mode with the fast corner alone.
+# Hold is repaired once more in each mode with the fast corner alone,
+# and a last pass puts trunk wires back on the trunk layers.
 define ECO_EXTRA
 $(call run_stage,7_eco_hold,$(ECO_SCRIPT),$@,$@,ECO_CORNERS=fast)
 	$(call run_stage,7_eco_hold_shift,$(ECO_SCRIPT),$@,$@,ECO_CORNERS=fast RPU_MODE=shift)
+	$(call run_stage,7_eco_trunk,flow/b0/trunk.tcl,$@,$@)
 endef
 export MACRO_GATES := $(if $(filter b0/b0_1_sram_gating.patch,$(B0_PATCHES)),required,none)
 

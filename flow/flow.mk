@@ -88,10 +88,11 @@ ifeq ($(IS_ECO_GRADE),)
 # passes of it (ECO_EXTRA, recipe lines).
 ECO_SCRIPT ?= $(BLOCK_DIR)/eco.tcl
 ECO_EXTRA  ?=
+ECO_EXTRA_FILES ?=
 
 eco: $(STAGE_ECO)
 
-$(STAGE_ECO): $(STAGE_FINAL) $(call stamp,eco,$(ECO_SCRIPT) $(FLOW_DIR)/lib/abstract.tcl)
+$(STAGE_ECO): $(STAGE_FINAL) $(call stamp,eco,$(ECO_SCRIPT) $(FLOW_DIR)/lib/abstract.tcl $(ECO_EXTRA_FILES))
 	$(call run_stage,7_eco,$(ECO_SCRIPT),$<,$@)
 	$(call run_stage,7_eco_shift,$(ECO_SCRIPT),$@,$@,RPU_MODE=shift)
 	$(ECO_EXTRA)

@@ -2,16 +2,23 @@
 # eco.tcl  Scripted ECO of B0 on the final database
 # ---------------------------------------------------------------
 
-# ECO_CORNERS=fast times hold in a session of the fast corner alone, as
-# sign-off does. With both corners loaded, the port budgets count from
-# a mean clock arrival that is not the fast corner's own (186.3 against
-# sign-off's 168.1 ps at FF in R49), and scan-in paths into late gated
-# branches missed hold by up to 7.1 ps.
+# ECO_CORNERS=fast repairs hold in a session of the fast corner alone,
+# which is how sign-off times it.
 set load_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
 set clock_tree_built 1
 source $::env(FLOW_DIR)/lib/load.tcl
 set_propagated_clock [all_clocks]
 read_spef [file rootname $::env(STAGE_IN)].spef
+
+# The port budgets' reference register is the one whose clock arrival
+# lies nearest the mean when the constraints are read. Read before the
+# parasitics, it was u_ingest.cfg_foe_x[0] at 187.0 ps at FF, where
+# sign-off's choice on the extracted layout arrives at 168.2 ps, and
+# scan-in paths that the flow saw met by 8 ps missed by 5.6 ps (R50).
+# The constraints are read again on the parasitics, as sign-off reads
+# them.
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set padded {}
 foreach name $rules(padded_masters) {
