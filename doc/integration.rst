@@ -402,3 +402,38 @@ LEF abstract       release 1.1's           release 1.1's
 branch behind the port's input buffer, and the port keeps its 470 ps
 budget. The run records give every ``m_axis_tready`` path of the changed
 designs beside their base's.
+
+8 B0 stepping (release 1.5)
+===========================
+
+``rpu-b0`` is a new full-mask base of the 943 ps design with the
+function of ``rpu-eco1``. It drops into the same slot: the outline, the
+pins and their positions, the reserved M6 and M7 tracks, the M8 and M9
+supply pins and the LEF abstract are release 1.1's, the abstract byte for
+byte (``make abstract-compare``). The port timing of section 5, the
+resets, the test procedure of section 6 and the spare rules of section 7
+apply unchanged, and ``doc/spares_rpu-b0.rst`` lists its spares. Every
+output is that of ``rpu-eco1`` in every cycle, with ``output_stall`` in
+bit 5 of the leading packet.
+
+B0 differs from A1 inside the block alone: 106 more clock gates, which
+stop each SRAM's clock in the cycles in which it is not accessed and each
+datapath register stage between pixels (specification, section 13). For
+the chip this changes the power and nothing at the pins. In the shift
+mode every gate is open through its test enable, as in A1. The table
+below gives the workload power of both designs at TT and the static IR
+drop at that power.
+
+==============================  ==============  ==============
+Figure                          ``rpu-eco1``    ``rpu-b0``
+==============================  ==============  ==============
+Workload power, TT              73.5 mW (R42)   45.2 mW (R51)
+SRAM estimate in that figure    24.0 mW         24.0 mW
+IR drop, VDD                    7.07 mV, 1.01%  4.93 mV, 0.70%
+IR drop, VSS                    8.12 mV, 1.16%  4.83 mV, 0.69%
+==============================  ==============  ==============
+
+The SRAM estimate is the specification's fixed 3 mW a macro, which the
+sign-off command adds to the Liberty power whatever the macro's clock
+does. The power in the shift mode and at idle between frames was not
+measured.

@@ -896,3 +896,106 @@ for equivalence and the patched RTL for the RTL comparison, and compares
 the final layout with the base's final DEF, with the base layers, pins,
 outline and every layer from V4 up kept and no cell added, removed,
 resized or moved.
+
+13 B0 stepping
+==============
+
+``rpu-b0`` is the next full-mask base of the 943 ps design, the B0
+stepping. It has the function of ``rpu-eco1`` (the A1 stepping, with
+``output_stall``), the same cycle schedule (frame latency 535,916 cycles,
+pixel interval 4 cycles) and every output of it in every cycle, and it
+drops into the same slot: release 1.1's die and core, the committed pin
+list, the reserved M6 and M7 tracks, the M8 and M9 supply pins and the
+spare islands of section 11. It differs from A1 in clock gating alone,
+which recovers workload power that A1 spends clocking idle registers and
+SRAMs. Its sources are A1's patched copy with the RTL patches in ``b0/``
+applied (``make b0-src``), and its layout is the flow of ``rpu`` on them,
+with the clock-tree and ECO stages of section 13.3.
+
+13.1 SRAM clock gates
+---------------------
+
+Each ``rpu_sram`` wrapper holds a clock gate of its own
+(``u_sram_a0.u_clock_gate`` to ``u_sram_b3.u_clock_gate``), enabled by
+the macro's registered chip enable, the value at ``ce_in``, with
+``scan_en`` as test enable. A macro therefore receives a clock edge in
+exactly the cycles in which it samples ``ce_in`` high. The enable does
+not take the reset, because the macro has no reset and its chip enable
+register is cleared by it. The macro holds ``rd_out`` on an edge with
+``ce_in`` low, so a stopped clock gives the same read data in every
+cycle as the free-running one. Each bank select loads its two pixels
+only in the read cycle after an access (flag ``word_valid``).
+
+13.2 Pixel-rate and bank gates
+------------------------------
+
+Every other new gate loads one register stage or one group of registers
+that loads on one condition. A pipeline stage's gate is enabled by that
+stage's own incoming valid bit, and the valid bits stay on the free
+clock, so each stage holds its pixel between loads and every reader
+takes it behind its valid. Registers that already had a load condition
+keep it, and their gate opens on exactly that condition. Each
+accumulator lane gates each of its four phase sum banks with the bank's
+phase strobe ORed with ``drain_rotate``, with ``drain_shift`` for bank 0,
+because the drain moves every bank after the last strobe. Every enable
+of this section is ORed with the synchronous core reset, so gated flops
+see the reset, and every gate's test enable is ``scan_en``. The gates
+are listed in the table below.
+
+==============================================  =====  ===========================================  =====
+Gate                                            Count  Enable (each ORed with the core reset)       Flops
+==============================================  =====  ===========================================  =====
+``u_frame_store.banks[p].u_pin_clock_gate``     4      read or write of bank p                      100
+``u_frame_store.banks[p].u_write_clock_gate``   4      write of bank p                              512
+``u_frame_store.banks[p].u_read_clock_gate``    4      ``ce`` of either macro of bank p at the pin  36
+``u_bank_select_p.u_clock_gate``                4      ``word_valid``                               64
+``u_accumulator.u_bus_clock_gate``              1      operand capture while solving                290
+``lanes[l].u_lane.banks[p].u_clock_gate``       44     strobe, ``drain_rotate``, ``drain_shift``    2,200
+``u_warp`` raster, late and divisor gates       3      ``pass_start``, issue, late step             63
+``u_warp.term[t]`` pixel and row gates          6      ``pass_start``, step, row end                198
+``u_warp.u_reciprocal.stage[s].u_clock_gate``   9      the stage's incoming valid                   371
+``u_warp`` product, sum, point and read gates   4      the stage's incoming valid                   695
+``u_sampler`` delay, corner, blend, sample      6      the stage's incoming valid                   763
+``u_jacobian`` first to fourth, operand         5      the stage's incoming valid                   1,250
+``u_ingest`` configuration, size, frame, pixel  4      word stored, size stored, frame end, beat    705
+Total                                           98                                                  7,247
+==============================================  =====  ===========================================  =====
+
+With the eight SRAM gates, B0 adds 106 gates to A1's 67. The synthesized
+netlist holds 173 clock gates among 71,967 standard cells (A1's RTL gives
+66,433 in the same flow), and the starting utilization is 53.0% against
+52% (run R48).
+
+13.3 Clock tree and ECO stage
+-----------------------------
+
+B0's clock-tree stage (``flow/b0/cts.tcl``) takes each SRAM's gate, not
+its pin, off the tree while the tree is built. It then hangs the gate on
+the net that feeds the driver of the nearest ungated leaf buffer, places
+it at the macro's clock pin, and keeps a BUFx8 of the macro's own between
+gate and pin, because the ICGx1 cannot drive the 25 fF pin within the
+macro's slew table. Gate and buffer take the place of two tree levels.
+On the leaf buffer's own input net, where a plain macro pin hangs, they
+arrived up to 50 ps after the latest register. The stage fails if any
+macro's clock pin is reached by a path that does not pass its own gate,
+or if a gate's clock comes through another gate, and ``make
+check-macro-gates`` repeats the check on the final layout.
+
+B0's ECO stage (``flow/b0/eco.tcl``) legalizes the cells that its repair
+resized together with the new ones, and runs one more hold pass in each
+mode with the fast corner alone, so that the port budgets count from the
+fast corner's own mean clock arrival, as sign-off does.
+
+13.4 Verification
+-----------------
+
+B0 is checked with A1's patched bench, unchanged, whose vectors it reads
+from A1's copy. ``make b0-src`` compares B0's bench, vectors and model
+with A1's byte for byte, and refuses a B0 patch that touches anything but
+the RTL and its file list. Three wrong gate enables planted in B0's copy
+each fail the bench (``b0/faults``): a lane bank opened on its strobe
+alone, the sampler's corner stage opened on the first stage's valid, and
+the SRAMs clocked on their writes alone. The sign-off configuration
+``signoff/rpu-b0.toml`` includes the locked limits and adds the goal of
+at most 55.0 mW of workload power at TT, with the power settings and
+workload of ``rpu-eco1``.
