@@ -66,6 +66,12 @@ R42   r40_release (k)              sign-off    +13.8 s   0       +7.9 s      (j)
 R43   r40_release (f, k)           sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
 R44   r44_clean_signoff (k, l)     sign-off    +13.8 s   0       +7.9 s      (j)       0      23,700 um2
 R45   r44_clean_signoff (f, k, l)  sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
+R46   r46_b0 (m)                   power       +22.2 ps  0       +7.2 ps     7         0      23,670 um2
+R47   r46_b0 (m)                   power       +34.5 ps  0       +6.6 ps     2         0      23,605 um2
+R48   r46_b0 (m)                   power       +26.4 ps  0       +6.6 ps     17        0      24,516 um2
+R49   r46_b0 (n)                   sign-off    +33.1 s   0       -7.1 s      17        0      24,352 um2
+R50   r46_b0 (n)                   sign-off    +8.4 s    0       -5.6 s      --        0      24,301 um2
+R51   r46_b0 (n)                   sign-off    +27.1 s   0       +5.4 s      2         0      23,753 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
@@ -92,4 +98,7 @@ R37's connection list was replaced before R39. (j) The change reroutes
 its nets alone and runs no global route of the design, so the base's
 overflow stands. (k) ``rpu-eco1`` and ``rpu-1150-eco1``, the bases of R32
 and R33 after the metal-only change, whose area and cells are the bases'. (l) ``make signoff`` alone from an empty build
-folder, at commit 0aa6f30.
+folder, at commit 0aa6f30. (m) Builds of ``rpu-b0`` for one power measure each,
+with the sign-off command's power check alone, and the flow's slacks
+and area. (n) ``rpu-b0``, the B0 stepping; R49 and R50 failed on hold and
+on own checks, and R51 is its record run.
