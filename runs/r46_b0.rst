@@ -205,6 +205,36 @@ The SRAM clock pins arrive at 364.5 to 387.5 ps at SS against registers
 from 314.9 ps, so they set the latest arrival of the window, and the
 skew of 72.6 ps leaves 7.4 ps to the 80 ps target.
 
+6 SRAM clocks and paths
+=======================
+
+The SRAM read paths (from each macro's clock pin into the bank selects'
+pixel registers, setup at SS) and the hold of the 1,104 SRAM inputs (at
+FF) of the functional mode were timed by ``make sram-paths`` on the
+sign-off command's netlist and parasitics with the hand-off SDC, for A1
+(R42), the first routed layout with SRAM gates (R47, whose parasitics
+came from ``signoff run --only parasitics``) and B0 (R51). The results
+are given in the table below.
+
+==================================  ==========  ==========  ==========
+Figure                              A1, R42     R47         B0, R51
+==================================  ==========  ==========  ==========
+SRAM read, worst setup slack        +329.0 ps   +285.7 ps   +337.4 ps
+SRAM read endpoints                 64          64          64
+SRAM input hold, worst slack        +15.2 ps    +15.4 ps    +17.1 ps
+SRAM inputs under 30 ps of hold     452         261         263
+SRAM clock pins at SS (own check)   356 to 367  --          364.5 to
+                                                            387.5 ps
+==================================  ==========  ==========  ==========
+
+In R47 the gate and the pin buffer hung on the leaf buffer's input net,
+and the SRAM pins arrived late: the read paths, which start at the macro
+clock, lost 43 ps, and R49 found the pins at 399 to 424 ps against
+registers from 321.7 ps, 102.4 ps of skew. Hung one level higher, the pair puts
+the pins inside the registers' window again, and the read paths gain 8
+ps over A1. The SRAM inputs keep their hold with fewer buffers near the
+limit.
+
 7 Function checks
 =================
 
