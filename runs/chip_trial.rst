@@ -25,7 +25,10 @@ byte, gave the same figures, and so did the trial on the abstracts of
 both designs with spare cells (runs R32 and R33, commit b22951c), again
 equal to release 1.1's, and on the abstracts of the two designs after
 the metal-only change (runs R38 and R39, layouts of commit f10dfc2),
-which are equal to release 1.1's as well.
+which are equal to release 1.1's as well, and on the abstract of
+``rpu-b0`` (R51's layout, commit f543c68, ``make chip-trial GRADE=rpu-b0
+CHIP_DIR=build/chip_trial_rpu-b0``), byte-equal to release 1.1's, with
+router DRC 0 and no wire piece off a reserved track.
 
 The figures of the run are given in the table below.
 

@@ -121,14 +121,14 @@ to the rows, the sites and the reserved-track pitch. ``check_placement``
 found no violation. With both clocks propagated and zero external delay
 the boundary paths gave the figures below.
 
-======  =====  =========  ===========  ===========  ===========  ================  ===========  ================  ===========  =================
-Corner  Check  Endpoints  R23          R15          R07 copy     rpu-1150, R28     R32          rpu-1150, R33     eco1, R38    1150-eco1, R39
-======  =====  =========  ===========  ===========  ===========  ================  ===========  ================  ===========  =================
-Slow    Setup  104        +384.3 ps    +431.1 ps    +407.9 ps    +395.6 ps         +383.9 ps    +412.3 ps         +383.9 ps    +412.3 ps
-Slow    Hold   104        -261.5 ps    -152.5 ps    -216.4 ps    -215.2 ps         -223.7 ps    -171.1 ps         -260.6 ps    -171.0 ps
-Fast    Setup  104        +651.1 ps    +674.1 ps    +667.0 ps    +618.4 ps         +656.3 ps    +618.8 ps         +656.3 ps    +618.8 ps
-Fast    Hold   104        -149.0 ps    -93.2 ps     -129.3 ps    -124.4 ps         -132.7 ps    -102.1 ps         -145.7 ps    -102.0 ps
-======  =====  =========  ===========  ===========  ===========  ================  ===========  ================  ===========  =================
+======  =====  =========  ===========  ===========  ===========  ================  ===========  ================  ===========  =================  ===========
+Corner  Check  Endpoints  R23          R15          R07 copy     rpu-1150, R28     R32          rpu-1150, R33     eco1, R38    1150-eco1, R39     rpu-b0, R51
+======  =====  =========  ===========  ===========  ===========  ================  ===========  ================  ===========  =================  ===========
+Slow    Setup  104        +384.3 ps    +431.1 ps    +407.9 ps    +395.6 ps         +383.9 ps    +412.3 ps         +383.9 ps    +412.3 ps          +402.9 ps
+Slow    Hold   104        -261.5 ps    -152.5 ps    -216.4 ps    -215.2 ps         -223.7 ps    -171.1 ps         -260.6 ps    -171.0 ps          -244.3 ps
+Fast    Setup  104        +651.1 ps    +674.1 ps    +667.0 ps    +618.4 ps         +656.3 ps    +618.8 ps         +656.3 ps    +618.8 ps          +667.8 ps
+Fast    Hold   104        -149.0 ps    -93.2 ps     -129.3 ps    -124.4 ps         -132.7 ps    -102.1 ps         -145.7 ps    -102.0 ps          -136.5 ps
+======  =====  =========  ===========  ===========  ===========  ================  ===========  ================  ===========  =================  ===========
 
 The grade's column was read back from the views of the release 1.2
 build (run R28, commit 00144da), with its trial top clocked at 870 ps.
@@ -150,7 +150,9 @@ any of the base's, and with no delay outside the block and no chip clock
 tree it sets the hold figure of the empty top
 (-260.6 ps slow, -145.7 ps fast). Counted from the hand-off SDC's
 reference, that path meets hold by +23.5 ps at FF (``make tready-paths``,
-runs/r40_release.rst).
+runs/r40_release.rst). The last column is ``rpu-b0``, read back from
+the views of R51's layout (``make views-readback GRADE=rpu-b0``, commit
+f543c68) with no mismatch in the views or the GDS.
 
 The hold misses are at the inputs, with no delay outside the block and
 no chip clock tree. The worst is ``m_axis_tready`` in every layout, and
