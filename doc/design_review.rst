@@ -205,31 +205,32 @@ E5    high      A tree without commit ebccd06 has no base database  The bases bu
 The plan of the B0 stepping (specification section 13) was reviewed in
 the same way before its RTL was written. Its findings are listed in the
 table below. The runs named in the last column are recorded in
-``runs/r46_b0.rst``.
+``runs/r46_b0.rst`` and ``runs/r52_release.rst``.
 
 ====  ========  ==================================================  ========================================================  ==================================================
 No.   Severity  Failing case                                        Fix                                                       Covered by
 ====  ========  ==================================================  ========================================================  ==================================================
 P1    high      The clock-tree stage takes each SRAM clock pin off  B0's clock-tree stage (``flow/b0/cts.tcl``) moves each    The stage's own check on every B0 layout (8 macros
-                its net and hangs it on the ungated tree, so in B0  macro's gate, not its pin, onto the net of the nearest    through their own gates, R47 to R49), ``make
-                the gate drives nothing and the macros are clocked  ungated leaf buffer, and fails if a macro's clock pin is  check-macro-gates`` on the final layout and its
-                every cycle, and CI, which stops at global          reached past its gate                                     negative case, equivalence and RTL checks in R49,
-                placement, never shows it                                                                                     SRAM Liberty power 23.89 to 4.47 mW (R46 to R47)
-P2    high      With the gate in the pin buffer's place, the ICGx1  The gate drives the macro's own BUFx8 at the pin, and     Skew in the targets check with the SRAM pins
-                drives the 25 fF pin with about 165 ps and a 330    gate and buffer take the place of the leaf level          listed, the SRAM read paths and input hold beside
-                ps slew at SS, beyond the macro's slew table, and                                                             A1's (``make sram-paths``, R47 and R49), the
-                the SRAM pins arrive about 115 ps late                                                                        electrical check in R49
-P3    medium    Gating each phase sum bank by its strobe alone      Each bank's enable is its strobe ORed with                The locked bench on B0's RTL and netlists (R49),
-                freezes the drain, which runs after the last        ``drain_rotate``, with ``drain_shift`` for bank 0, and    mutants, and the fault
+                its net and hangs it on the ungated tree, so in B0  macro's gate, not its pin, onto the tree, and fails if a  through their own gates, R47 to R52), ``make
+                the gate drives nothing and the macros are clocked  macro's clock pin is reached past its gate                check-macro-gates`` on the final layout and its
+                every cycle, and CI, which stops at global                                                                    negative case, equivalence and RTL checks in R51
+                placement, never shows it                                                                                     and R52, SRAM Liberty power 23.89 to 4.47 mW (R46
+                                                                                                                              to R47)
+P2    high      With the gate in the pin buffer's place, the ICGx1  The gate drives the macro's own BUFx8 at the pin. On the  Skew in the targets check with the SRAM pins
+                drives the 25 fF pin with about 165 ps and a 330    leaf buffer's input net the pair still arrived 50 ps      listed (72.6 ps, R51 and R52), the SRAM read paths
+                ps slew at SS, beyond the macro's slew table, and   late (102.4 ps of skew in R49), so it hangs one level     and input hold beside A1's (``make sram-paths``,
+                the SRAM pins arrive about 115 ps late              higher and replaces two levels                            R47 and R51), the electrical check in R51 and R52
+P3    medium    Gating each phase sum bank by its strobe alone      Each bank's enable is its strobe ORed with                The locked bench on B0's RTL and netlists (R51,
+                freezes the drain, which runs after the last        ``drain_rotate``, with ``drain_shift`` for bank 0, and    R52), mutants, and the fault
                 strobe: the solver gets lane 0's first sum 44       the reset                                                 ``b0/faults/lane_strobe_only.patch``, which fails
                 times and the next pass adds onto this pass's sums                                                            the bench
 P4    medium    A1's bench patch reads its vectors from A1's copy   B0's copy is made from A1's copy, every B0 target that    CI's ``bench-b0`` step from a clean checkout, and
                 in every run, so from a clean checkout B0's bench   runs the bench depends on it, and B0's bench, vectors     ``make signoff GRADE=rpu-b0`` alone in an empty
-                runs before that copy exists and all 12 runs fail   and model are compared byte for byte with A1's            build folder at release 1.5
+                runs before that copy exists and all 12 runs fail   and model are compared byte for byte with A1's            build folder (R52)
                 to open their vectors
 P5    medium    One gate per unit is wrong or saves nothing:        One gate per register stage, enabled by that stage's own  The locked bench on B0, the fault
                 enabled by the first stage's valid it pairs one     incoming valid bit, with the valid bits on the free       ``b0/faults/stage_first_valid.patch``, and the
                 pixel's fraction with another's 2 x 2 in the        clock                                                     registers' power by unit beside A1's (datapath
-                sampler, and the OR of a deep unit's valid bits is                                                            6.18 to 1.56 mW, R42 against R48)
+                sampler, and the OR of a deep unit's valid bits is                                                            6.18 to 1.56 mW, R42 against R51)
                 high in every cycle of a pass
 ====  ========  ==================================================  ========================================================  ==================================================

@@ -961,10 +961,11 @@ Gate                                            Count  Enable (each ORed with th
 Total                                           98                                                  7,247
 ==============================================  =====  ===========================================  =====
 
-With the eight SRAM gates, B0 adds 106 gates to A1's 67. The synthesized
-netlist holds 173 clock gates among 71,967 standard cells (A1's RTL gives
-66,433 in the same flow), and the starting utilization is 53.0% against
-52% (run R48).
+With the eight SRAM gates, B0 adds 106 gates to A1's 67. A lane's four
+banks share the one adder of the current phase, as in A1. The synthesized
+netlist holds 173 clock gates among 67,738 standard cells (A1's RTL gives
+66,433 in the same flow), and the starting utilization is 51.7% against
+52% (run R51).
 
 13.3 Clock tree and ECO stage
 -----------------------------
@@ -981,10 +982,15 @@ macro's clock pin is reached by a path that does not pass its own gate,
 or if a gate's clock comes through another gate, and ``make
 check-macro-gates`` repeats the check on the final layout.
 
-B0's ECO stage (``flow/b0/eco.tcl``) legalizes the cells that its repair
+B0's ECO stage (``flow/b0/eco.tcl``) reads the constraints again on the
+extracted parasitics, so that the port budgets count from the same
+reference register as sign-off's, legalizes the cells that its repair
 resized together with the new ones, and runs one more hold pass in each
-mode with the fast corner alone, so that the port budgets count from the
-fast corner's own mean clock arrival, as sign-off does.
+mode with the fast corner alone. Its last pass (``flow/b0/trunk.tcl``)
+finds trunk wires that the router took below M5 away from any pin,
+blocks each where it lay, routes its net again until none is left and
+removes the blockages, so the trunk rule of section 7.7 holds on the
+gated branches too.
 
 13.4 Verification
 -----------------
