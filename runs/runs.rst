@@ -72,6 +72,11 @@ R48   r46_b0 (m)                   power       +26.4 ps  0       +6.6 ps     17 
 R49   r46_b0 (n)                   sign-off    +33.1 s   0       -7.1 s      17        0      24,352 um2
 R50   r46_b0 (n)                   sign-off    +8.4 s    0       -5.6 s      --        0      24,301 um2
 R51   r46_b0 (n)                   sign-off    +27.1 s   0       +5.4 s      2         0      23,753 um2
+R52   r52_release (n)              sign-off    +27.1 s   0       +5.4 s      2         0      23,753 um2
+R53   r52_release                  sign-off    +13.8 s   0       +7.9 s      3         0      23,700 um2
+R54   r52_release (f)              sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
+R55   r52_release (k)              sign-off    +13.8 s   0       +7.9 s      (j)       0      23,700 um2
+R56   r52_release (f, k)           sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
