@@ -300,8 +300,10 @@ $(SYNTH_NETLIST): $(call stamp,synth,design.json $(RTL_FILES) $(SDC) tools/synth
 
 # Scan shift, four-state reset and target checks beside sign-off
 -include tools/verify.mk
+-include tools/lockstep.mk
 -include tools/proofs.mk
 -include scripts/checks.mk
+-include scripts/lockstep.mk
 -include scripts/chip_trial.mk
 
 # ---------------------------------------------------------------
@@ -327,7 +329,7 @@ early: $(DESIGN_JSON)
 # written TARGET@GRADE runs for that design: the flow through global
 # placement, its proof and early sign-off run for the newest base.
 CI_FLOW_GRADE := rpu-b0
-CI_STEPS      := lint bench bench-eco1 bench-b0 \
+CI_STEPS      := lint bench bench-eco1 bench-b0 check-lockstep-ci@rpu-b0 \
                  $(addsuffix @$(CI_FLOW_GRADE),synth slvt ci-place equiv early check-floorplan)
 
 .PHONY: ci slvt

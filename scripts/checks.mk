@@ -15,7 +15,7 @@ CHECK_SEED   ?= 1
         check-targets check-pins check-spares check-scripts-negative pin-table pin-list spare-table \
         check-macro-gates
 
-check-scripts: check-scan check-reset check-targets check-pins check-spares $(if $(IS_B0_GRADE),check-macro-gates)
+check-scripts: check-scan check-reset check-targets check-pins check-spares $(if $(IS_B0_GRADE),check-macro-gates check-lockstep)
 
 # ---------------------------------------------------------------
 # Scan shift through every chain
@@ -168,5 +168,6 @@ ifneq ($(IS_B0_GRADE),)
 	  $(PNR_RUN) b0/negative/macro_past_gate.tcl > $(NEGATIVE_DIR)/macro_past_gate_fault.log 2>&1
 	$(call expect_failure,macro_past_gate,env STAGE_DEF=$(NEGATIVE_DIR)/macro_past_gate.def MACRO_GATES=required \
 	    $(PNR_RUN) scripts/macro_gate_check.tcl,clock pin of u_frame_store.u_sram_a0.u_macro is reached past its gate)
+	$(MAKE) --no-print-directory check-lockstep-negative
 endif
 	@echo "negative: every check failed on its bad input"
