@@ -18,11 +18,12 @@ export THREADS ?= 8
 # rpu-eco1 and rpu-1150-eco1 are the same two designs after the first
 # metal-only change (release 1.4), built from each base's final layout.
 # rpu-b0 is the next full-mask base of the 943 ps design (release 1.5),
-# laid out afresh from its own patched copy of the sources.
+# laid out afresh from its own patched copy of the sources, and
+# rpu-b0-1150 the same copy at 870 ps (release 1.6).
 export GRADE ?= rpu
 BASE_GRADES  := rpu rpu-1150
 ECO_GRADES   := rpu-eco1 rpu-1150-eco1
-B0_GRADES    := rpu-b0
+B0_GRADES    := rpu-b0 rpu-b0-1150
 GRADES       := $(BASE_GRADES) $(ECO_GRADES) $(B0_GRADES)
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES), not $(GRADE))
@@ -33,6 +34,7 @@ BASE_GRADE_rpu-1150      := rpu-1150
 BASE_GRADE_rpu-eco1      := rpu
 BASE_GRADE_rpu-1150-eco1 := rpu-1150
 BASE_GRADE_rpu-b0        := rpu
+BASE_GRADE_rpu-b0-1150   := rpu-1150
 export BASE_GRADE        := $(BASE_GRADE_$(GRADE))
 IS_ECO_GRADE             := $(filter $(GRADE),$(ECO_GRADES))
 IS_B0_GRADE              := $(filter $(GRADE),$(B0_GRADES))
@@ -43,7 +45,7 @@ PATCHED_BENCH            := $(IS_ECO_GRADE)$(IS_B0_GRADE)
 B0_STEP ?=
 ifneq ($(B0_STEP),)
 ifeq ($(IS_B0_GRADE),)
-$(error B0_STEP applies to rpu-b0 only)
+$(error B0_STEP applies to the B0 designs only)
 endif
 endif
 LEVEL := $(GRADE)$(if $(B0_STEP),-step$(B0_STEP))
@@ -122,7 +124,7 @@ SIGNOFF_RUN    := signoff run $(SIGNOFF_CONFIG) -D level=$(GRADE) -D base=$(BASE
 DESIGN_SOURCE  := $(ECO_SRC)/design.json
 COPY_PREFIX    := $(ECO_SRC)
 else ifneq ($(IS_B0_GRADE),)
-SIGNOFF_CONFIG := signoff/$(DESIGN)-b0.toml
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 SIGNOFF_RUN    := signoff run $(SIGNOFF_CONFIG) -D level=$(LEVEL) -D base=$(BASE_GRADE) -D design_file=$(DESIGN_JSON)
 DESIGN_SOURCE  := $(B0_SRC)/design.json
 COPY_PREFIX    := $(B0_SRC)
