@@ -225,17 +225,41 @@ $(addprefix $(B0_SRC)/,$(RTL_FILES_BASE)): $(B0_SRC)/design.json
 ifneq ($(IS_B0_GRADE),)
 CTS_SCRIPT         := flow/b0/cts.tcl
 CTS_EXTRA          := flow/b0/macro_gates.tcl flow/b0/branches.tcl flow/b0/restitch.tcl
+ROUTE_SCRIPT       := flow/b0/route.tcl
+ROUTE_EXTRA        := flow/b0/trunk_jogs.tcl
 ECO_SCRIPT         := flow/b0/eco.tcl
 ECO_EXTRA_FILES    := flow/b0/trunk.tcl flow/b0/trunk_jogs.tcl
 
 # Hold is repaired once more in each mode with the fast corner alone,
-# and a last pass puts trunk wires back on the trunk layers.
+# and a last pass checks that no trunk wire lies below the trunk layers.
 define ECO_EXTRA
 $(call run_stage,7_eco_hold,$(ECO_SCRIPT),$@,$@,ECO_CORNERS=fast)
 	$(call run_stage,7_eco_hold_shift,$(ECO_SCRIPT),$@,$@,ECO_CORNERS=fast RPU_MODE=shift)
 	$(call run_stage,7_eco_trunk,flow/b0/trunk.tcl,$@,$@)
 endef
 export MACRO_GATES := $(if $(filter b0/b0_1_sram_gating.patch,$(B0_PATCHES)),required,none)
+
+# Trunk wires below the trunk layers after the detailed route, after
+# each round of the route stage's repair, in the saved route and final
+# databases and after each pass of the ECO stage
+.PHONY: trunk-jogs
+
+trunk-jogs: eco
+	for stage in 5_route 6_final; do \
+	  STAGE_IN=$(BUILD)/$$stage/$(DESIGN).odb JOG_REPORT=$(BUILD)/reports/$$stage/trunk_jogs.txt \
+	    $(PNR_RUN) flow/b0/jog_count.tcl > $(BUILD)/logs/trunk_jogs_$$stage.log 2>&1 \
+	    || { tail -n 3 $(BUILD)/logs/trunk_jogs_$$stage.log; exit 1; }; \
+	done
+	{ sed -n 's/^trunk: \([0-9]*\) trunk wires .* after the detailed route$$/5_route_detailed \1/p' $(BUILD)/logs/5_route.log; \
+	  sed -n 's/^trunk: round \([0-9]*\), \([0-9]*\) .*/5_route_round_\1 \2/p' $(BUILD)/logs/5_route.log; \
+	  for stage in 5_route 6_final 7_eco 7_eco_shift 7_eco_hold 7_eco_hold_shift; do \
+	    echo "$$stage $$(sed -n 's/^jogs //p' $(BUILD)/reports/$$stage/trunk_jogs.txt)"; \
+	  done; \
+	  sed -n 's/^trunk: \([0-9]*\) trunk wires below the trunk layers$$/7_eco_trunk \1/p' $(BUILD)/logs/7_eco_trunk.log; \
+	} | awk '{ printf "%-18s %s\n", $$1, $$2 }' > $(BUILD)/reports/trunk_jogs.txt
+	awk 'NF != 2 || $$2 !~ /^[0-9]+$$/ { print "trunk-jogs: unread line: " $$0; bad = 1 } END { exit bad }' $(BUILD)/reports/trunk_jogs.txt
+	grep -q "^5_route_detailed " $(BUILD)/reports/trunk_jogs.txt && grep -q "^7_eco_trunk " $(BUILD)/reports/trunk_jogs.txt
+	@cat $(BUILD)/reports/trunk_jogs.txt
 
 # A placement whose repair judged the target out of reach and stopped
 # early is not taken on to the clock tree.

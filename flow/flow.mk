@@ -67,8 +67,13 @@ CTS_EXTRA  ?=
 $(STAGE_CTS): $(STAGE_PLACE) $(call stamp,cts,$(CTS_SCRIPT) $(FLOW_DIR)/lib/util.tcl $(BLOCK_DIR)/clock.tcl $(CTS_EXTRA))
 	$(call run_stage,4_cts,$(CTS_SCRIPT),$<,$@)
 
-$(STAGE_ROUTE): $(STAGE_CTS) $(call stamp,route,$(FLOW_DIR)/lib/route.tcl)
-	$(call run_stage,5_route,$(FLOW_DIR)/lib/route.tcl,$<,$@)
+# A design may bring a route stage of its own (ROUTE_SCRIPT) with the
+# files that it sources (ROUTE_EXTRA).
+ROUTE_SCRIPT ?= $(FLOW_DIR)/lib/route.tcl
+ROUTE_EXTRA  ?=
+
+$(STAGE_ROUTE): $(STAGE_CTS) $(call stamp,route,$(FLOW_DIR)/lib/route.tcl $(filter-out $(FLOW_DIR)/lib/route.tcl,$(ROUTE_SCRIPT)) $(ROUTE_EXTRA))
+	$(call run_stage,5_route,$(ROUTE_SCRIPT),$<,$@)
 
 $(STAGE_FINAL): $(STAGE_ROUTE) $(call stamp,final,$(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/timing_view.tcl $(FLOW_DIR)/lib/gds_merge.py)
 	$(call run_stage,6_final,$(FLOW_DIR)/lib/finish.tcl,$<,$@)

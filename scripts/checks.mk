@@ -168,6 +168,9 @@ ifneq ($(IS_B0_GRADE),)
 	  $(PNR_RUN) b0/negative/macro_past_gate.tcl > $(NEGATIVE_DIR)/macro_past_gate_fault.log 2>&1
 	$(call expect_failure,macro_past_gate,env STAGE_DEF=$(NEGATIVE_DIR)/macro_past_gate.def MACRO_GATES=required \
 	    $(PNR_RUN) scripts/macro_gate_check.tcl,clock pin of u_frame_store.u_sram_a0.u_macro is reached past its gate)
+	STAGE_IN=$(BUILD)/7_eco/$(DESIGN).odb FAULTY_ODB=$(NEGATIVE_DIR)/trunk_jog.odb \
+	  $(PNR_RUN) b0/negative/trunk_jog.tcl > $(NEGATIVE_DIR)/trunk_jog_fault.log 2>&1
+	$(call expect_failure,trunk_jog,env STAGE_IN=$(NEGATIVE_DIR)/trunk_jog.odb $(PNR_RUN) flow/b0/trunk.tcl,1 trunk wires below the trunk layers: clknet_0_clk_core on M4)
 	$(MAKE) --no-print-directory check-lockstep-negative
 endif
 	@echo "negative: every check failed on its bad input"

@@ -90,6 +90,12 @@ check_supplies
 # ---------------------------------------------------------------
 # Reports and results
 # ---------------------------------------------------------------
+source $::env(FLOW_DIR)/b0/trunk_jogs.tcl
+set jogs [trunk_jogs [lindex $rules(trunk_layers) 0] [dbu 1.0]]
+set jog_report [open $::env(REPORTS)/trunk_jogs.txt w]
+puts $jog_report "jogs [llength $jogs]"
+close $jog_report
+puts "eco: [llength $jogs] trunk wires below the trunk layers"
 save_stage 1
 extract_parasitics -allow_connection_faults -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(STAGE_OUT)].spef

@@ -38,3 +38,27 @@ proc trunk_jogs {low_layer margin} {
     }
     return $found
 }
+
+# Blocks each jog where it lies and routes its net again, up to rounds
+# times, then removes the blockages. Returns the jogs that are left.
+proc reroute_trunk_jogs {low_layer margin rounds report} {
+    set db_block [ord::get_db_block]
+    set jogs [trunk_jogs $low_layer $margin]
+    set blockers {}
+    for {set round 1} {$round <= $rounds && [llength $jogs] > 0} {incr round} {
+        set jog_nets {}
+        foreach jog $jogs {
+            lassign $jog net layer x0 y0 x1 y1
+            lappend blockers [odb::dbObstruction_create $db_block $layer $x0 $y0 $x1 $y1]
+            if {[lsearch -exact $jog_nets $net] < 0} { lappend jog_nets $net }
+        }
+        global_route -start_incremental
+        foreach net $jog_nets { odb::dbWire_destroy [$net getWire] }
+        global_route -end_incremental
+        detailed_route -output_drc $report -verbose 0 -first_nets [lmap net $jog_nets {$net getName}]
+        set jogs [trunk_jogs $low_layer $margin]
+        puts "trunk: round $round, [llength $jogs] trunk wires below the trunk layers"
+    }
+    foreach blocker $blockers { odb::dbObstruction_destroy $blocker }
+    return $jogs
+}
