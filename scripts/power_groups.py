@@ -213,8 +213,25 @@ def measure(run, limits):
         give_up("power/instances.tsv holds no macro")
     notes = [f"clk_core period {period_ns:.4f} ns from power/mode.sdc, equal to the activity's clk_core toggle rate",
              f"registers: {kinds['registers'][0] - latches} flip-flops and {latches} latches, {clocked} of them on the clock network"]
-    return dict(name=report.get("name", run), kinds=kinds, units=units, macros=macros, figures=figures,
+    # Clock gates: the share of clock edges that each passes, and the
+    # share of time that its enable is high
+    gates = {}
+    for name, cell, *_ in instances:
+        if not GATE.match(cell) or name.startswith("spare_"):
+            continue
+        clock, passed, enable = (activity.get(f"{name}.{pin}") for pin in ("CLK", "GCLK", "ENA"))
+        if clock is None or passed is None or enable is None:
+            give_up(f"the activity has no CLK, GCLK or ENA for clock gate {name}")
+        gates[name] = (passed[0] / clock[0] if clock[0] > 0 else 0.0, enable[1], internal_of(instances, name))
+    return dict(name=report.get("name", run), kinds=kinds, units=units, macros=macros, gates=gates, figures=figures,
                 period_ns=period_ns, notes=notes)
+
+
+def internal_of(instances, name):
+    for row in instances:
+        if row[0] == name:
+            return row[2] + row[3]
+    return 0.0
 
 
 # ---------------------------------------------------------------
@@ -267,6 +284,15 @@ def sram_table(result):
         rows[name] = [internal, switching, leakage, liberty, estimate, liberty + estimate, 100.0 * duty,
                       density * result["period_ns"] * 1e-9, internal * result["period_ns"]]
     return "SRAM macros", columns, rows
+
+
+def gate_table(result):
+    columns = [("Open %", 2, True), ("Enable high %", 2, False), ("Gate mW", 4, False)]
+    rows = {}
+    for name in sorted(result["gates"], key=natural):
+        passed, enable, power = result["gates"][name]
+        rows[name] = [100.0 * passed, 100.0 * enable, power]
+    return "Clock gates", columns, rows
 
 
 def render(title, columns, runs):
@@ -330,13 +356,14 @@ def main():
               "power includes the macros' own leakage, and the SRAM estimate is the specification's fixed figure per macro.",
               "Clock cells are the buffers, inverters and clock gates reached from the clock ports. Cells without a",
               "unit prefix are grouped by the stem of their name. The ce_in duty is the activity's fraction of time",
-              "high, which is the fraction of clk_core cycles because ce_in changes only at the clock edge.", ""]
+              "high, which is the fraction of clk_core cycles because ce_in changes only at the clock edge. A clock",
+              "gate's open share is its GCLK toggle rate over its CLK toggle rate, the share of clock edges that it passes.", ""]
 
     # Tables
     names = [result["name"] for result in results]
     if len(names) > 1 and names[0] == names[1]:
         names[1] += " (2)"
-    for table in (kind_table, unit_table, sram_table):
+    for table in (kind_table, unit_table, sram_table, gate_table):
         tables = [table(result) for result in results]
         lines += render(tables[0][0], tables[0][1], {name: rows for name, (_, _, rows) in zip(names, tables)}) + [""]
 
