@@ -67,6 +67,23 @@ rpu-b0,setup_slack_ns,0.027111
 rpu-b0,synth_cells,67738
 rpu-b0,timed_endpoints,72609
 rpu-b0,wire_length_um,897471
+rpu-b0-1150,bench_frame_latency_core_cycles,535913
+rpu-b0-1150,bench_frame_latency_cycles,535916
+rpu-b0-1150,bench_frame_latency_port_cycles,535916
+rpu-b0-1150,bench_pixel_interval_cycles,4
+rpu-b0-1150,cell_area_um2,12539.5
+rpu-b0-1150,core_area_um2,41262.6
+rpu-b0-1150,die_area_um2,43147.5
+rpu-b0-1150,excepted_endpoints,2868
+rpu-b0-1150,exceptions,12
+rpu-b0-1150,hold_slack_ns,0.005983
+rpu-b0-1150,max_delays_ns,0.87
+rpu-b0-1150,period_ns,0.87
+rpu-b0-1150,power_mw,47.2008
+rpu-b0-1150,setup_slack_ns,0.020257
+rpu-b0-1150,synth_cells,67838
+rpu-b0-1150,timed_endpoints,72610
+rpu-b0-1150,wire_length_um,947711
 rpu-eco1,bench_frame_latency_core_cycles,535913
 rpu-eco1,bench_frame_latency_cycles,535916
 rpu-eco1,bench_frame_latency_port_cycles,535916
