@@ -93,7 +93,7 @@ proc restitch_chains {first last clock_name} {
         set tail_loads {}
         foreach iterm [$tail_net getITerms] {
             if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} { continue }
-            if {[scan_out_buffer [$iterm getInst]]} { lappend tail_loads $iterm }
+            if {[scan_out_path [$iterm getInst] 8]} { lappend tail_loads $iterm }
         }
         set tail_bterms [$tail_net getBTerms]
         foreach inst $order {
@@ -116,20 +116,35 @@ proc restitch_chains {first last clock_name} {
             $bterm disconnect
             $bterm connect $previous_net
         }
+        # The chain as stitched runs from its scan input to its scan
+        # output through every flop, in the new order
+        set stitched [chain_flops $chain]
+        if {[llength $stitched] != [llength $order] || [lindex $stitched 0] ne [lindex $order 0] \
+                || [lindex $stitched end] ne [lindex $order end]} {
+            stage_fail "chain $chain holds [llength $stitched] of its [llength $order] flops after restitching"
+        }
         puts [format "restitch: chain %d, %d flops in %d groups, %.1f to %.1f ps" $chain [llength $order] \
             [llength $ranked] [lindex [lsort -real -index 0 $ranked] 0 0] [lindex [lsort -real -index 0 $ranked] end 0]]
     }
     return $moved
 }
 
-# A buffer whose output reaches a scan output port
-proc scan_out_buffer {inst} {
+# A buffer or inverter whose output reaches a scan output port, at
+# once or through up to DEPTH more buffers and inverters (placement
+# repair can put two or more between a chain's last flop and its port)
+proc scan_out_path {inst depth} {
+    if {[$inst findITerm A] eq "NULL"} { return 0 }
     set output [$inst findITerm Y]
     if {$output eq "NULL"} { return 0 }
     set net [$output getNet]
     if {$net eq "NULL"} { return 0 }
     foreach bterm [$net getBTerms] {
         if {[string match "scan_out*" [$bterm getName]]} { return 1 }
+    }
+    if {$depth <= 0} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        if {[scan_out_path [$iterm getInst] [expr {$depth - 1}]]} { return 1 }
     }
     return 0
 }
