@@ -967,30 +967,52 @@ netlist holds 173 clock gates among 67,738 standard cells (A1's RTL gives
 66,433 in the same flow), and the starting utilization is 51.7% against
 52% (run R51).
 
-13.3 Clock tree and ECO stage
------------------------------
+13.3 Clock tree, route and ECO stage
+------------------------------------
 
-B0's clock-tree stage (``flow/b0/cts.tcl``) takes each SRAM's gate, not
-its pin, off the tree while the tree is built. It then hangs the gate on
-the net that feeds the driver of the nearest ungated leaf buffer, places
-it at the macro's clock pin, and keeps a BUFx8 of the macro's own between
-gate and pin, because the ICGx1 cannot drive the 25 fF pin within the
-macro's slew table. Gate and buffer take the place of two tree levels.
-On the leaf buffer's own input net, where a plain macro pin hangs, they
-arrived up to 50 ps after the latest register. The stage fails if any
-macro's clock pin is reached by a path that does not pass its own gate,
-or if a gate's clock comes through another gate, and ``make
-check-macro-gates`` repeats the check on the final layout.
+B0's clock-tree stage (``flow/b0/cts.tcl``) leaves each SRAM's gate on
+the clock net, so that the tree builder takes the gate as a sink and
+balances the branch behind it, SRAM pin included, against the rest of
+the tree. It drives each macro pin from a buffer of its own behind the
+gate. Release 1.5 took the gate off the tree while it was built and
+hung it by hand two levels above the nearest ungated leaf, which left
+the SRAM pins the latest in the tree and slowed the leaves that shared
+the gate's net. The stage fails if any macro's clock pin is reached by a
+path that does not pass its own gate, or if a gate's clock comes through
+another gate, and ``make check-macro-gates`` repeats the check on the
+final layout. The stage reports the clock arrival of each kind of branch
+(ungated leaf, gated register branch, SRAM) and of each branch at SS,
+and ``scripts/clock_branches.tcl`` gives the same table on a final
+layout.
+
+With the tree built, each scan chain of ``clk_core`` is taken again in
+groups of one clock branch, a clock gate or, on the ungated tree, a leaf
+buffer, from the latest mean arrival to the earliest, each group in rows
+taken alternately left to right and right to left. Every chain keeps its
+flops, its length and its ends, and no chain ends on a synchronizer's
+first stage. A shift path between two groups is then launched no earlier
+than it is captured. The chain's scan output is moved to its new last
+flop through any buffers and inverters that repair put before the port,
+and the stage fails unless each chain, traced again from its scan
+output, holds all of its flops in the new order (R59 left 515 flops of
+chain 5 off the chain before this check, and ``make check-scan`` failed
+it).
+
+B0's route stage (``flow/b0/route.tcl``) runs the block's route and
+then finds trunk wires below M5 away from any pin. The detailed router
+makes such jogs where a trunk wire's M6 track meets the pad of a grid
+via stack from M5 to M8 and it dips under the stack on M4. Each jog is
+blocked where it lies and its net routed again, and the blockages are
+then removed. The stage fails if a jog is left after 12 rounds.
 
 B0's ECO stage (``flow/b0/eco.tcl``) reads the constraints again on the
 extracted parasitics, so that the port budgets count from the same
 reference register as sign-off's, legalizes the cells that its repair
 resized together with the new ones, and runs one more hold pass in each
-mode with the fast corner alone. Its last pass (``flow/b0/trunk.tcl``)
-finds trunk wires that the router took below M5 away from any pin,
-blocks each where it lay, routes its net again until none is left and
-removes the blockages, so the trunk rule of section 7.7 holds on the
-gated branches too.
+mode with the fast corner alone. Each pass reports its count of trunk
+jogs, and the last pass (``flow/b0/trunk.tcl``) fails on any, so the
+trunk rule of section 7.7 holds on the gated branches too. ``make
+trunk-jogs`` gives the count after every stage.
 
 13.4 Verification
 -----------------
