@@ -87,15 +87,9 @@ proc restitch_chains {first last clock_name} {
         set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
         # Stitch: the first flop takes the old first flop's scan input,
-        # the old last flop's scan output load moves to the new last.
+        # and the scan output's own path moves to the new last flop
         set source [[[lindex $flops 0] findITerm SI] getNet]
-        set tail_net [[[lindex $flops end] findITerm QN] getNet]
-        set tail_loads {}
-        foreach iterm [$tail_net getITerms] {
-            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} { continue }
-            if {[scan_out_path [$iterm getInst] 8]} { lappend tail_loads $iterm }
-        }
-        set tail_bterms [$tail_net getBTerms]
+        set tail_path [scan_out_head $chain]
         foreach inst $order {
             set si [$inst findITerm SI]
             $si disconnect
@@ -108,14 +102,8 @@ proc restitch_chains {first last clock_name} {
             set previous_net [[$inst findITerm QN] getNet]
             incr position
         }
-        foreach iterm $tail_loads {
-            $iterm disconnect
-            $iterm connect $previous_net
-        }
-        foreach bterm $tail_bterms {
-            $bterm disconnect
-            $bterm connect $previous_net
-        }
+        $tail_path disconnect
+        $tail_path connect $previous_net
         # The chain as stitched runs from its scan input to its scan
         # output through every flop, in the new order
         set stitched [chain_flops $chain]
@@ -129,22 +117,26 @@ proc restitch_chains {first last clock_name} {
     return $moved
 }
 
-# A buffer or inverter whose output reaches a scan output port, at
-# once or through up to DEPTH more buffers and inverters (placement
-# repair can put two or more between a chain's last flop and its port)
-proc scan_out_path {inst depth} {
-    if {[$inst findITerm A] eq "NULL"} { return 0 }
-    set output [$inst findITerm Y]
-    if {$output eq "NULL"} { return 0 }
-    set net [$output getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach bterm [$net getBTerms] {
-        if {[string match "scan_out*" [$bterm getName]]} { return 1 }
+# The head of a chain's own path to its scan output: walking back from
+# the port, each buffer or inverter whose output net has no other load
+# is the chain's alone. Returns the input pin of the earliest such cell,
+# or the port itself when its net has other loads. A buffer that also
+# drives functional pins stays on the old last flop (R60 moved one with
+# its functional loads, and the final netlist failed the bench).
+proc scan_out_head {chain} {
+    set head [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+    set net [$head getNet]
+    for {set steps 0} {$steps < 16} {incr steps} {
+        set loads [llength [$net getBTerms]]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+        }
+        if {$loads != 1 || $driver eq "NULL"} { break }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [[$driver getInst] findITerm SI] ne "NULL"} { break }
+        set head $input
+        set net [$input getNet]
     }
-    if {$depth <= 0} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { continue }
-        if {[scan_out_path [$iterm getInst] [expr {$depth - 1}]]} { return 1 }
-    }
-    return 0
+    return $head
 }
