@@ -54,19 +54,19 @@ rpu-b0,bench_frame_latency_core_cycles,535913
 rpu-b0,bench_frame_latency_cycles,535916
 rpu-b0,bench_frame_latency_port_cycles,535916
 rpu-b0,bench_pixel_interval_cycles,4
-rpu-b0,cell_area_um2,12517.3
+rpu-b0,cell_area_um2,12472.9
 rpu-b0,core_area_um2,41262.6
 rpu-b0,die_area_um2,43147.5
 rpu-b0,excepted_endpoints,2866
 rpu-b0,exceptions,12
-rpu-b0,hold_slack_ns,0.005394
+rpu-b0,hold_slack_ns,0.007052
 rpu-b0,max_delays_ns,0.943
 rpu-b0,period_ns,0.943
-rpu-b0,power_mw,45.1929
-rpu-b0,setup_slack_ns,0.027111
+rpu-b0,power_mw,45.5083
+rpu-b0,setup_slack_ns,0.020884
 rpu-b0,synth_cells,67738
 rpu-b0,timed_endpoints,72609
-rpu-b0,wire_length_um,897471
+rpu-b0,wire_length_um,938701
 rpu-b0-1150,bench_frame_latency_core_cycles,535913
 rpu-b0-1150,bench_frame_latency_cycles,535916
 rpu-b0-1150,bench_frame_latency_port_cycles,535916
