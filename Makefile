@@ -331,6 +331,7 @@ $(SYNTH_NETLIST): $(call stamp,synth,design.json $(RTL_FILES) $(SDC) tools/synth
 -include scripts/checks.mk
 -include scripts/lockstep.mk
 -include scripts/chip_trial.mk
+-include scripts/power_modes.mk
 
 # ---------------------------------------------------------------
 # Equivalence and early sign-off
