@@ -1027,3 +1027,52 @@ the SRAMs clocked on their writes alone. The sign-off configuration
 ``signoff/rpu-b0.toml`` includes the locked limits and adds the goal of
 at most 55.0 mW of workload power at TT, with the power settings and
 workload of ``rpu-eco1``.
+
+B0's function is compared with A1's in two further ways. The lockstep
+check (``make check-lockstep``, run by ``make signoff`` for both B0
+designs) simulates A1's and B0's RTL side by side under the locked bench,
+with the runs, plusargs and vectors of B0's design file and the grade's
+clk_core period, and compares every top output at every edge of both
+clocks; the first difference ends the run with ``LOCKSTEP MISMATCH``.
+All twelve runs are compared, and CI runs three of them (``stalls``,
+``reset_core`` and ``reset_pix_queued``). ``make
+check-lockstep-negative`` plants ``b0/faults/stage_first_valid.patch``
+and passes only on the lockstep's mismatch.
+
+The second is a proof of each module that B0's patches change against
+A1's module, one at a time (``make b0-module-proofs``, outside CI). Each
+output is compared only in the cycles that its valid bit qualifies,
+``scan_en`` is held at 0, each clock gate is taken as a load enable of
+the registers behind it, and the new ports are constrained; each case has
+a stated time budget, and a case that ends without a decision is listed
+as undecided and fails the target. Three controls, each a planted fault,
+must be disproved (``make b0-module-proof-control``), and mutant 93 of
+the mutation check is proved against B0 at the top ports (``make
+b0-mutant-proof``). The outcomes are recorded in ``runs/r57_b0_1150.rst``.
+
+14 Fast grade of the B0 stepping
+================================
+
+``rpu-b0-1150`` is B0's patched copy at a clk_core period of 870 ps, in
+the same relation to ``rpu-b0`` as ``rpu-1150`` is to ``rpu`` (section
+10). It builds from the same sources as ``rpu-b0`` (``make b0-src``),
+with the constraints branch of ``rpu-1150``: the 870 ps period, the
+crossing bounds at 870 ps, the same uncertainties, port budgets and shift
+mode. It drops into release 1.1's slot with the committed pin list, the
+reserved M6 and M7 tracks, the M8 and M9 supply pins and a LEF abstract
+byte-equal to release 1.1's, and carries spare islands by section 11
+with its own spare table (``doc/spares_rpu-b0-1150.rst``). Its layout is
+the flow of ``rpu-1150`` with B0's clock-tree, route and ECO stages of
+section 13.3, in its own build folder ``build/rpu-b0-1150``.
+
+The grade's sign-off configuration (``signoff/rpu-b0-1150.toml``)
+includes the locked limits, takes the power settings and workload of
+``rpu-eco1`` and B0's three gate faults, and adds the goal of at most
+50.0 mW of workload power at TT. The goal comes from B0's own figure:
+``rpu-b0``'s 21.19 mW above the fixed 24.0 mW SRAM estimate, scaled by
+the ratio of the two A1 grades' power, gives about 46.7 mW. The
+pixel-rate gates are estimated to save about 8.9 mW at 870 ps, so a grade
+with those gates stuck open should not meet the goal, which a goal of 75%
+of ``rpu-1150-eco1``'s 76.9 mW (57.7 mW) would let pass. Every other target of the specification
+applies at 870 ps unchanged, the frame latency of 535,916 cycles and the
+pixel interval of 4 cycles among them.
