@@ -435,5 +435,61 @@ IR drop, VSS                    8.12 mV, 1.16%  4.83 mV, 0.69%
 
 The SRAM estimate is the specification's fixed 3 mW a macro, which the
 sign-off command adds to the Liberty power whatever the macro's clock
-does. The power in the shift mode and at idle between frames was not
-measured.
+does. The power in the shift mode and at idle is estimated in section 10.
+
+9 Fast grade of B0 (release 1.6)
+================================
+
+``rpu-b0-1150`` is ``rpu-b0`` with ``clk_core`` at 870 ps, in the same
+relation to ``rpu-b0`` as ``rpu-1150`` to ``rpu`` (specification, section
+14). It drops into the same slot as every other design: release 1.1's
+outline, pins and pin positions, the reserved M6 and M7 tracks, the M8
+and M9 supply pins and a LEF abstract byte-equal to release 1.1's
+(``make abstract-compare``). The port budgets of section 5 are those of
+``rpu-1150``, the resets, test procedure and spare rules apply unchanged,
+and ``doc/spares_rpu-b0-1150.rst`` lists its spares. Its function is
+``rpu-eco1``'s in every cycle. Its workload power at TT is 47.20 mW
+against the goal of at most 50.0 mW (R63), 29.72 mW below
+``rpu-1150-eco1``'s 76.92 mW (R56).
+
+10 Power by mode
+================
+
+The table below gives the power of the four designs with ``rpu-eco1``'s
+function in three modes at TT. The workload figure is the sign-off
+command's power check on the bench's workload at the grade's period. The
+idle and shift figures are estimates from the project's own power script
+(``make power-modes``) on the same final layout. Idle is both clocks
+running with the resets released and no frame, with activity taken over
+20 us of simulation after reset. Shift is the scan shift mode with both
+clocks at 100 MHz and ``scan_en`` high, with activity taken over 2,000
+shift cycles of random chain data once every chain has been refilled.
+Every figure includes the specification's fixed 3 mW per SRAM (24.0 mW),
+which the shift and idle estimates add in the same way as sign-off, and
+which dominates both; the second figure of each estimate leaves it out.
+
+==================  ========  ======  ===================  =================  =====================
+Design              clk_core  Layout  Workload (sign-off)  Idle (estimate)    Scan shift (estimate)
+==================  ========  ======  ===================  =================  =====================
+``rpu-eco1``        943 ps    R55     73.47 mW             58.88 mW (34.88)   35.22 mW (11.22)
+``rpu-1150-eco1``   870 ps    R56     76.92 mW             61.29 mW (37.29)   35.13 mW (11.13)
+``rpu-b0``          943 ps    R64     45.51 mW             27.88 mW (3.88)    35.56 mW (11.56)
+``rpu-b0-1150``     870 ps    R65     47.20 mW             28.05 mW (4.05)    35.64 mW (11.64)
+==================  ========  ======  ===================  =================  =====================
+
+Each row's figures come from the final layout of the run named; the
+workload figure is that run's sign-off power. The idle and shift figures are from ``make power-modes`` on the
+same DEF (SHA-256 prefixes 369d7db5, 72d485a5, 59faf245 and 94e34980)
+at 2 threads: ``rpu-b0``'s in the clone of release 1.6, the others on
+the same DEFs rebuilt from commit f7a4d1c, whose flow and power scripts
+equal release 1.6's. In A1 the SRAMs are clocked in every cycle, so at
+idle their Liberty power (23.85 mW in ``rpu-eco1``, 25.77 mW in
+``rpu-1150-eco1``) stays near the workload's, while B0 stops their clocks
+(1.03 mW). In the shift mode every clock gate is open through its test
+enable, so both steppings draw about the same power there, set by the
+scan data and not by the grade, since both clocks run at 100 MHz.
+
+The estimates leave out glitch power, since the activity comes from a
+simulation without cell delays, and the shift estimate has no capture
+cycles. Idle between frames, with the clocks running in the gaps of a
+frame sequence, was not measured apart from the idle run.
