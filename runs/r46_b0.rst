@@ -34,8 +34,9 @@ islands and power grid, with B0's clock-tree stage (``flow/b0/cts.tcl``)
 and ECO stage (``flow/b0/eco.tcl``, with ``flow/b0/trunk.tcl`` from R51
 on). R49 and R50 failed and are described in section 5. The killed start
 of a record run between R50 and R51 is not numbered. The picture
-``runs/rpu-b0_layout.png`` shows R51's routed layout, drawn by ``make
-layout-picture GRADE=rpu-b0 LAYOUT_PICTURE=runs/rpu-b0_layout.png``.
+``runs/rpu-b0_layout.png`` showed R51's routed layout, drawn by ``make
+layout-picture GRADE=rpu-b0 LAYOUT_PICTURE=runs/rpu-b0_layout.png``; it
+now shows the layout of R62 and R64 (runs/r57_b0_1150.rst).
 
 2 Flow figures
 ==============

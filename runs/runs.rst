@@ -77,6 +77,12 @@ R53   r52_release                  sign-off    +13.8 s   0       +7.9 s      3  
 R54   r52_release (f)              sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
 R55   r52_release (k)              sign-off    +13.8 s   0       +7.9 s      (j)       0      23,700 um2
 R56   r52_release (f, k)           sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
+R57   r57_b0_1150 (o)              power       +12.1 ps  --      +5.8 ps     --        --     --
+R58   r57_b0_1150 (o)              sign-off    +20.3 s   0       +6.0 s      3         0      23,775 um2
+R59   r57_b0_1150 (n)              sign-off    +24.0 s   0       +6.6 s      --        0      --
+R60   r57_b0_1150 (n)              sign-off    --        --      --          --        --     --
+R62   r57_b0_1150 (n)              sign-off    +20.9 s   0       +7.1 s      6         0      23,709 um2
+R63   r57_b0_1150 (o)              sign-off    +20.3 s   0       +6.0 s      3         0      23,775 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
@@ -106,4 +112,9 @@ and R33 after the metal-only change, whose area and cells are the bases'. (l) ``
 folder, at commit 0aa6f30. (m) Builds of ``rpu-b0`` for one power measure each,
 with the sign-off command's power check alone, and the flow's slacks
 and area. (n) ``rpu-b0``, the B0 stepping; R49 and R50 failed on hold and
-on own checks, and R51 is its record run.
+on own checks, and R51 is its record run. R59 failed ``make check-scan`` and R60
+the gate-level benches and equivalence (runs/r57_b0_1150.rst), and R62 is
+the record run of its layout with B0's new clock-tree stage. (o)
+``rpu-b0-1150``, B0 at 870 ps. R57 is its first layout, with release
+1.5's B0 stages, whose slacks, power and paths were taken but whose
+sign-off was not recorded; R58 is its record run and R63 repeats it.
