@@ -234,3 +234,48 @@ P5    medium    One gate per unit is wrong or saves nothing:        One gate per
                 sampler, and the OR of a deep unit's valid bits is                                                            6.18 to 1.56 mW, R42 against R51)
                 high in every cycle of a pass
 ====  ========  ==================================================  ========================================================  ==================================================
+
+8 Fast grade of the B0 stepping findings
+========================================
+
+The plan of the B0 stepping's fast grade and of B0's open points
+(specification sections 13.3, 13.4 and 14) was reviewed in the same way
+before the grade's first run. Its findings are listed in the table below.
+The runs named in the last column are recorded in
+``runs/r57_b0_1150.rst`` and ``runs/r64_release.rst``.
+
+====  ========  ==================================================  ========================================================  ==================================================
+No.   Severity  Failing case                                        Fix                                                       Covered by
+====  ========  ==================================================  ========================================================  ==================================================
+F1    high      ``flow/lib/route.tcl`` already holds every trunk    The jog count after each stage (``make trunk-jogs``) put  Jogs by stage in R58 and R63 (2 after the detailed
+                net to M5 to M7 by name and routes it first, yet    the jogs in the detailed route, where a trunk wire's M6   route, 0 after the first round and after every ECO
+                R49 and R50 had 9 and 18 jogs below M5 and R51      track meets the pad of a grid via stack from M5 to M8.    pass), the trunk check's negative case
+                needed nine blocking rounds, so a check-only trunk  B0's own route stage (``flow/b0/route.tcl``) blocks each  (``b0/negative/trunk_jog.tcl`` in ``make
+                pass fails the first grade layout, and changing     jog and routes its net again, and B0's ECO stage's last   check-scripts-negative``), the rule report of
+                the shared ECO stage moves ``rpu`` and              pass is a check that fails on any jog                     every B0 release run
+                ``rpu-1150``                                        (``flow/b0/trunk.tcl``). The via stacks themselves come
+                                                                    from the shared power grid and stay
+F2    high      B0's stages hold their pixel between loads where    ``make b0-module-proofs`` compares each changed module's  Nine modules proved, three undecided and listed
+                A1's load every cycle, and the reciprocal and bank  outputs only in the cycles that their valid bits          (``jacobian``, ``ingest``, ``warp``), three
+                select gain ports, so a module proof at raw ports   qualify, with ``scan_en`` at 0, gates as load enables,    controls disproved; mutant 93 and its control
+                is disproved by design; mutant 93 is not in the     the new ports constrained and a time budget per case; an  undecided and listed (``runs/r57_b0_1150.rst``).
+                final patches                                       undecided case is listed and fails the target. Mutant 93  The lockstep check on all twelve runs in every B0
+                                                                    is proved against B0 at the top ports (``make             sign-off
+                                                                    b0-mutant-proof``)
+F3    medium    The chain order comes from                          Every fix lives in B0's own stages or hooks:              The release clone's final DEF and synthesis
+                ``flow/lib/scan_stitch.tcl`` and the first route    ``flow/b0/cts.tcl``, ``flow/b0/restitch.tcl``,            SHA-256 of the four A designs equal to R53 to R56
+                from ``flow/lib/route.tcl``; changing either        ``flow/b0/route.tcl``, ``flow/b0/eco.tcl`` and            (``runs/r64_release.rst``)
+                rebuilds ``rpu`` and ``rpu-1150`` with new DEFs     ``flow/b0/trunk.tcl``; ``flow/lib`` and ``flow/rpu`` are
+                and stops the changed designs' ECO at its release   release 1.5's
+                1.3 DEF check
+F4    medium    A goal of 75% of the fast A1 (57.7 mW) leaves 11    The grade's goal is 50.0 mW, from B0's own figure; a      The grade's power goal in every sign-off of it
+                mW, more than the 8.9 mW that the pixel-rate gates  re-laid ``rpu-b0`` stays within 2% of R51's 45.19 mW      (47.20 mW in R58, R63, R65), ``rpu-b0``'s re-laid
+                save at 870 ps, so a grade with those gates stuck                                                             power 45.51 mW in R62 and R64 (+0.7% on R51), and
+                open passes; a re-laid ``rpu-b0`` passes the same                                                             the power table by group beside
+                way                                                                                                           ``rpu-1150-eco1``'s and ``rpu-b0``'s (``make
+                                                                                                                              power-groups``, runs/r65_power_groups.txt)
+F5    medium    The power check uses the bench's workload at the    ``make power-modes`` estimates idle power (clocks         The integration notes' power-by-mode table for A1
+                SDC's period: twelve runs, none shifting at 10 ns   running, no frame) and scan shift power at 100 MHz on a   and B0 at both grades, each figure naming its run,
+                or idling, frames back to back, so shift and idle   final layout, from the project's own simulation and       and ``make power-modes-negative``
+                power can't come from it                            timer script
+====  ========  ==================================================  ========================================================  ==================================================
