@@ -66,9 +66,11 @@ IR drop, worst rail               1.21%            0.70%            0.81%       
 ================================  ===============  ===============  ===============  ===============
 
 The synthesized cells of ``rpu-1150-eco1`` are those of its patched RTL;
-its layout keeps the base's cells. In R63 the
-placement repair converged (placed setup slack +3.5 ps, no early stop),
-the global route ended 3 tracks over the derated capacity, and the
+its layout keeps the base's cells. The placement repair converged in
+every B0 build, since B0's flow stops on an early stop
+(``tools/place_converged.py``), with a placed setup slack of +3.5 ps in
+the grade (R63, R65) and +9.8 ps in ``rpu-b0`` (R64). In R63 the global
+route ended 3 tracks over the derated capacity, and the
 router's DRC count was 0. The frame latency is 535,916 cycles and the
 pixel interval 4 cycles in every run. The SLVT share is 14.1% of the
 final cells (targets check, R63), the starting utilization 52.3% with the
