@@ -148,10 +148,13 @@ jog query (``flow/b0/jog_count.tcl``) was run after each stage, which
 put every jog in the detailed route: where a trunk wire's M6 track meets
 the pad of a grid via stack from M5 to M8, the router dips under the
 stack on M4. The stacks belong to the shared power grid, which B0 may
-not change. B0's route stage (``flow/b0/route.tcl``) therefore blocks
+not change. A routing blockage under every via stack was tried first, before
+commit f324ff8; it moved the dips to the next track and left 35
+violations, so it was not kept. B0's route stage (``flow/b0/route.tcl``) therefore blocks
 each jog where it lies and routes its net again, and B0's ECO stage's
 last pass (``flow/b0/trunk.tcl``) only checks. ``make trunk-jogs`` gave
-the counts in the table below for R63.
+the counts in the table below for R63. In ``rpu-b0``'s layout (R64) the
+detailed route made no jog, so the reroute had nothing to do.
 
 ==================  =====
 Stage               Jogs
