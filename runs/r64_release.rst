@@ -28,8 +28,6 @@ folder. The commands were::
    make signoff SIGNOFF_FLAGS=--release GRADE=rpu-eco1        # R68
    make signoff SIGNOFF_FLAGS=--release GRADE=rpu-1150-eco1   # R69
 
-At the time of this record R64 to R68 had ended; R69 was still running, and the record is completed when it ends.
-
 Each ``make signoff`` built what its design needs, ran the sign-off
 command and the own checks, and ended with exit status 0. The verdicts
 were::
@@ -39,6 +37,7 @@ were::
    SIGNOFF PASS rpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS rpu-1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS rpu-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rpu-1150-eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
 The record check passed in every run: ``rpu-b0`` against R62's row of
 ``runs/signoff.csv``, ``rpu-b0-1150`` against R58's (which R63 repeated),
@@ -62,6 +61,7 @@ R65    ``rpu-b0-1150``    67.9 min    94e349804b81ce68  150888fb3095f09b  R63
 R66    ``rpu``            50.2 min    7ba1c8e9513df77d  3d06af02d67735ef  R34, R40, R53
 R67    ``rpu-1150``       61.2 min    1c2c3f37407323e2  a55940a9967a52a5  R35, R41, R54
 R68    ``rpu-eco1``       52.1 min    369d7db523ff411d  fd2f4ba25a7d0324  R38, R42, R55
+R69    ``rpu-1150-eco1``  49.9 min    72d485a5259963be  f9445ac74cda0dc8  R39, R43, R56
 =====  =================  ==========  ================  ================  =============
 
 Every run shared the machine with other work: CI beside R64 and R65,
@@ -91,6 +91,7 @@ R65    ``rpu-b0-1150``    1,263                         42,948
 R66    ``rpu``            1,261                         42,930
 R67    ``rpu-1150``       1,270                         42,930
 R68    ``rpu-eco1``       1,263                         42,933
+R69    ``rpu-1150-eco1``  1,270                         42,932
 =====  =================  ============================  ==============
 
 3 Hand-off checks of the B0 designs

@@ -83,6 +83,12 @@ R59   r57_b0_1150 (n)              sign-off    +24.0 s   0       +6.6 s      -- 
 R60   r57_b0_1150 (n)              sign-off    --        --      --          --        --     --
 R62   r57_b0_1150 (n)              sign-off    +20.9 s   0       +7.1 s      6         0      23,709 um2
 R63   r57_b0_1150 (o)              sign-off    +20.3 s   0       +6.0 s      3         0      23,775 um2
+R64   r64_release (n)              sign-off    +20.9 s   0       +7.1 s      6         0      23,709 um2
+R65   r64_release (o)              sign-off    +20.3 s   0       +6.0 s      3         0      23,775 um2
+R66   r64_release                  sign-off    +13.8 s   0       +7.9 s      3         0      23,700 um2
+R67   r64_release (f)              sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
+R68   r64_release (k)              sign-off    +13.8 s   0       +7.9 s      (j)       0      23,700 um2
+R69   r64_release (f, k)           sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
