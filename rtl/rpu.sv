@@ -49,6 +49,7 @@ module rpu
   logic [S_DATA_W-1:0] fifo_data;
   logic                fifo_last;
   logic                fifo_user;
+  logic                fifo_config_waiting;
   logic                fifo_read;
 
   // Ingest
@@ -223,8 +224,14 @@ module rpu
     .rst_n_out (pix_rst_core_n)
   );
 
-  assign rst       = !core_rst_n;
-  assign pix_reset = !pix_rst_core_n;
+  assign rst = !core_rst_n;
+
+  // The core domain keeps running through a pixel reset, so its users
+  // take the reset from a clk_core register and never from the copy's
+  // asynchronous assertion.
+  always_ff @(posedge clk_core) begin
+    pix_reset <= !pix_rst_core_n;
+  end
 
   // ---------------------------------------------------------------
   // Input FIFO
@@ -243,11 +250,12 @@ module rpu
     .s_axis_tready  (s_axis_tready),
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
-    .pix_rst_core_n (pix_rst_core_n),
+    .pix_reset      (pix_reset),
     .out_valid      (fifo_valid),
     .out_data       (fifo_data),
     .out_last       (fifo_last),
     .out_user       (fifo_user),
+    .config_waiting (fifo_config_waiting),
     .read           (fifo_read)
   );
 
@@ -263,6 +271,7 @@ module rpu
     .fifo_data         (fifo_data),
     .fifo_last         (fifo_last),
     .fifo_user         (fifo_user),
+    .fifo_config       (fifo_config_waiting),
     .fifo_read         (fifo_read),
     .ingest_allowed    (ingest_allowed),
     .frame_start       (frame_start),

@@ -14,6 +14,7 @@ module rpu_ingest
   input  logic [S_DATA_W-1:0]                fifo_data,
   input  logic                               fifo_last,
   input  logic                               fifo_user,
+  input  logic                               fifo_config,
   output logic                               fifo_read,
 
   // Sequencer
@@ -196,22 +197,23 @@ module rpu_ingest
     end
   end
 
-  // A pixel reset drops the frame whose beats the ingest has begun to read
-  // or still holds in the FIFO. The reset empties the FIFO's read side in
-  // the cycle it arrives, so beats held while idle are taken from the
-  // cycle before.
-  logic beats_held;
+  // A pixel reset drops the frame that the ingest has begun, or whose
+  // first configuration beat waits unread, also behind stray pixel beats.
+  // The reset empties the FIFO's read side in the cycle it arrives, so
+  // the waiting beat is taken from the cycle before. A frame already
+  // dropped (SKIP_PIXELS) has been reported.
+  logic config_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beats_held <= 1'b0;
+      config_held <= 1'b0;
     end else begin
-      beats_held <= state == IDLE && fifo_valid;
+      config_held <= fifo_config;
     end
   end
 
-  assign in_flight = (state != SYNC && state != IDLE && state != SKIP) ||
-                     (state == IDLE && (fifo_valid || beats_held));
+  assign in_flight = state == CONFIG || state == CONFIG_LONG || state == PIXEL_WAIT ||
+                     state == PIXELS || state == SKIP_DROP || config_held;
 
   always_ff @(posedge clk) begin
     if (rst || pix_reset) begin

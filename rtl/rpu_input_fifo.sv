@@ -20,11 +20,12 @@ module rpu_input_fifo
   // Core side
   input  logic                clk_core,
   input  logic                core_rst_n,
-  input  logic                pix_rst_core_n,
+  input  logic                pix_reset,
   output logic                out_valid,
   output logic [S_DATA_W-1:0] out_data,
   output logic                out_last,
   output logic                out_user,
+  output logic                config_waiting,
   input  logic                read
 );
 
@@ -118,7 +119,7 @@ module rpu_input_fifo
   logic [PTR_W-1:0] read_bin_next;
   logic [PTR_W-1:0] write_gray_core;
 
-  assign read_rst = !core_rst_n || !pix_rst_core_n;
+  assign read_rst = !core_rst_n || pix_reset;
 
   rpu_sync #(.WIDTH(PTR_W)) u_write_ptr_sync (
     .clk (clk_core),
@@ -141,5 +142,33 @@ module rpu_input_fifo
       read_gray <= read_bin_next ^ (read_bin_next >> 1);
     end
   end
+
+  // ---------------------------------------------------------------
+  // Core side: configuration beat waiting
+  // ---------------------------------------------------------------
+
+  logic [PTR_W-1:0] write_bin_core;
+  logic [PTR_W-1:0] used_core;
+  logic [DEPTH-1:0] user_waiting;
+
+  always_comb begin
+    write_bin_core[PTR_W-1] = write_gray_core[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--) begin
+      write_bin_core[i] = write_bin_core[i+1] ^ write_gray_core[i];
+    end
+  end
+
+  assign used_core = write_bin_core - read_bin;
+
+  // Any unread word with tuser set, also behind pixel beats. Each word
+  // is qualified by the synchronized write pointer, as on the read port.
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      user_waiting[slot] = mem[slot][S_BEAT_W-1] &&
+                           PTR_W'(4'(slot - read_bin[PTR_W-2:0])) < used_core;
+    end
+  end
+
+  assign config_waiting = !read_rst && |user_waiting;
 
 endmodule

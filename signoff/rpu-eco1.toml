@@ -128,10 +128,17 @@ reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the oth
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_core_n", "rst_pix_n"]
+from   = ["rst_core_n"]
 to     = ["u_egress.m_axis_tvalid", "u_input_fifo.s_axis_tready"]
 modes  = ["func"]
-reason = "the handshake flops are cleared by the raw ports at once, so that no transfer completes in reset; their data input holds the cleared value until the synchronized reset is released, so the asynchronous release cannot change them"
+reason = "both handshake flops are cleared by the core reset port at once, so that no transfer completes in reset; their data input holds the cleared value until the synchronized reset is released, so the asynchronous release cannot change them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_pix_n"]
+to     = ["u_input_fifo.s_axis_tready"]
+modes  = ["func"]
+reason = "the input handshake flop is cleared by the pixel reset port at once, so that no beat is accepted in reset; its data input holds the cleared value until the synchronized reset is released, so the asynchronous release cannot change it"
 
 [[crossing]]
 scheme = "reset"
