@@ -15,9 +15,9 @@ export THREADS ?= 8
 # GRADE selects the design: rpu, the released 943 ps block (default),
 # or rpu-1150, the 870 ps grade in release 1.1's outline and pins.
 # Each grade builds in its own folder and signs off under its own name.
-# rpu-eco1 and rpu-1150-eco1 are the same two designs after the first
-# metal-only change (release 1.4), built from each base's final layout.
-# rpu-b0 is the next full-mask base of the 943 ps design (release 1.5),
+# rpu-eco1 and rpu-1150-eco1 are the same two designs with the first
+# change's output_stall bit, each laid out afresh from the change's
+# patched copy of the sources. rpu-b0 is the next full-mask base of the 943 ps design (release 1.5),
 # laid out afresh from its own patched copy of the sources, and
 # rpu-b0-1150 the same copy at 870 ps (release 1.6).
 export GRADE ?= rpu
@@ -168,11 +168,10 @@ FORCE:
 include tools/tools.mk
 
 # ---------------------------------------------------------------
-# Patched copy of the metal-only change
+# Patched copy of the first change
 # ---------------------------------------------------------------
-# The sources of rpu stay release 1.3's. The change's RTL, bench and
-# vectors are patches in eco/, applied to a copy of rtl/, tb/, tests/
-# and model/ that both changed designs read.
+# The change's RTL, bench and vectors are patches in eco/, applied to a
+# copy of rtl/, tb/, tests/ and model/ that both changed designs read.
 ECO_PATCHES     := $(sort $(wildcard eco/eco1_*.patch))
 ECO_COPY_INPUTS := design.json $(shell find rtl tb tests model -name __pycache__ -prune -o -type f -print | sort)
 
@@ -193,7 +192,7 @@ $(addprefix $(ECO_SRC)/,$(RTL_FILES_BASE)): $(ECO_SRC)/design.json
 # ---------------------------------------------------------------
 # Patched copy of the B0 stepping
 # ---------------------------------------------------------------
-# B0 starts from the metal-only change's patched copy and applies its
+# B0 starts from the first change's patched copy and applies its
 # own RTL patches in b0/. Its bench is that copy's patched bench, which
 # reads its vectors from the change's copy, so B0's copy depends on it
 # and its bench, vectors and model must equal the change's byte for
@@ -386,8 +385,7 @@ ci:
 
 # The own checks run after a failed sign-off too, and the target fails
 # if any of the three failed. SIGNOFF_FLAGS=--record writes the run's
-# figures to runs/signoff.csv. A changed design's synthesis is built
-# here, since its layout comes from the base and not from that netlist.
+# figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: eco synth $(DESIGN_JSON)

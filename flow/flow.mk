@@ -28,7 +28,7 @@ define run_stage
 	  { grep -E "FLOW-ERROR|Error" $(BUILD)/logs/$(1).log | tail -5; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; }
 endef
 
-.PHONY: rules floorplan place cts route final eco ci-place check-floorplan rule-report handoff-rule-report pictures check-negative layout-picture eco-picture
+.PHONY: rules floorplan place cts route final eco ci-place check-floorplan rule-report handoff-rule-report pictures check-negative layout-picture
 
 # ---------------------------------------------------------------
 # Manufacturability rules
@@ -88,7 +88,6 @@ $(STAGE_FINAL): $(STAGE_ROUTE) $(call stamp,final,$(FLOW_DIR)/lib/finish.tcl $(F
 # ---------------------------------------------------------------
 STAGE_ECO = $(BUILD)/7_eco/$(DESIGN).odb
 
-ifeq ($(IS_ECO_GRADE),)
 # A design may bring an ECO stage of its own (ECO_SCRIPT) and further
 # passes of it (ECO_EXTRA, recipe lines).
 ECO_SCRIPT ?= $(BLOCK_DIR)/eco.tcl
@@ -107,36 +106,6 @@ $(STAGE_ECO): $(STAGE_FINAL) $(call stamp,eco,$(ECO_SCRIPT) $(FLOW_DIR)/lib/abst
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" \
 	  -rd cells="$(wildcard $(PLATFORM_DIR)/gds/*.gds)" -r $(FLOW_DIR)/lib/gds_merge.py > $(BUILD)/logs/7_eco_gds.log 2>&1
 	$(call run_stage,7_eco_abstract,$(FLOW_DIR)/lib/abstract.tcl,$(BUILD)/7_eco/$(DESIGN).def,$(BUILD)/7_eco/$(DESIGN).lef)
-else
-# ---------------------------------------------------------------
-# Metal-only change on a base's final database
-# ---------------------------------------------------------------
-# The base is built as release 1.3 built it, and its DEF must be the
-# one that release recorded, or the change stops.
-BASE_BUILD := build/$(BASE_GRADE)
-BASE_DEF_SHA256_rpu      := 7ba1c8e9513df77d968fd08a501f0552e80de0ebbdb936ed17825aec615b9697
-BASE_DEF_SHA256_rpu-1150 := 1c2c3f37407323e23f6f24c1356f7415d5d80e6fded4cb8df5f67c032817d53c
-
-.PHONY: eco-base
-
-eco-base:
-	$(MAKE) --no-print-directory eco GRADE=$(BASE_GRADE)
-	echo "$(BASE_DEF_SHA256_$(BASE_GRADE))  $(BASE_BUILD)/7_eco/$(DESIGN).def" | sha256sum --check --strict \
-	  || { echo "eco1: the base of $(GRADE) is not release 1.3's; the change stops"; exit 1; }
-
-eco: eco-base $(STAGE_ECO)
-
-$(STAGE_ECO): $(call stamp,eco1,$(BASE_BUILD)/7_eco/$(DESIGN).def $(BLOCK_DIR)/eco1.tcl $(BLOCK_DIR)/eco1_$(BASE_GRADE).tcl $(FLOW_DIR)/lib/abstract.tcl scripts/mask_layers.py) $(RULES) | eco-base
-	$(call run_stage,7_eco,$(BLOCK_DIR)/eco1.tcl,$(BASE_BUILD)/7_eco/$(DESIGN).odb,$@)
-	python3 scripts/mask_layers.py $(BASE_BUILD)/7_eco/$(DESIGN).def $(BUILD)/7_eco/$(DESIGN).def \
-	  --output $(BUILD)/reports/7_eco/mask_layers.txt
-	$(call run_stage,7_eco_slow,$(FLOW_DIR)/lib/timing_view.tcl,$@,$@,VIEW_CORNER=slow)
-	$(call run_stage,7_eco_fast,$(FLOW_DIR)/lib/timing_view.tcl,$@,$@,VIEW_CORNER=fast)
-	$(GDS_MERGE) -rd def_file=$(BUILD)/7_eco/$(DESIGN).def -rd gds=$(BUILD)/7_eco/$(DESIGN).gds \
-	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" \
-	  -rd cells="$(wildcard $(PLATFORM_DIR)/gds/*.gds)" -r $(FLOW_DIR)/lib/gds_merge.py > $(BUILD)/logs/7_eco_gds.log 2>&1
-	$(call run_stage,7_eco_abstract,$(FLOW_DIR)/lib/abstract.tcl,$(BUILD)/7_eco/$(DESIGN).def,$(BUILD)/7_eco/$(DESIGN).lef)
-endif
 
 # ---------------------------------------------------------------
 # Checks
@@ -203,16 +172,6 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > /dev/null
 	STAGE_DEF=$(BUILD)/3_place/$(DESIGN).def PICTURE=$(BUILD)/pictures/3_place_congestion.png HEATMAP=routing \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/picture.tcl > $(BUILD)/logs/congestion.log
-
-# The wiring of a metal-only change, around the spares that it uses
-ECO_PICTURE_AREA ?= 232 66 275 112
-
-eco-picture:
-	@mkdir -p $(BUILD)/pictures
-	sed -n 's/^Nets rerouted: //p' $(BUILD)/reports/7_eco/mask_layers.txt | tr ' ' '\n' > $(BUILD)/pictures/eco_nets.txt
-	STAGE_DEF=$(BUILD)/7_eco/$(DESIGN).def PICTURE=$(BUILD)/pictures/eco.png PICTURE_NETS=$(BUILD)/pictures/eco_nets.txt \
-	  PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/eco_picture.tcl > /dev/null
-	convert $(BUILD)/pictures/eco.png -resize 500x -colors 64 runs/$(GRADE)_change.png
 
 # The README's picture, drawn from the ECO database and reduced in size
 LAYOUT_PICTURE ?= runs/layout.png

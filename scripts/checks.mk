@@ -40,10 +40,7 @@ check-reset-netlist: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------
 # Targets outside sign-off
 # ---------------------------------------------------------------
-# A changed design starts from its base's floorplan and synthesis, since
-# the metal-only change adds no cell.
-TARGETS_FLAGS ?= $(if $(IS_ECO_GRADE),--floorplan-def build/$(BASE_GRADE)/2_floorplan/$(DESIGN).def \
-                     --synth-netlist build/$(BASE_GRADE)/1_synth/$(DESIGN).v)
+TARGETS_FLAGS ?=
 
 check-targets: eco $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)/reports
@@ -73,10 +70,8 @@ pin-list:
 # Every island holds its mix, every spare input is tied or on its
 # allowed live net, no spare output drives a functional net, and every
 # standard cell lies within reach of an island.
-# After a metal-only change, the spare pins that the change used are
-# listed by the change and held to their listed nets.
 SPARE_DEF  ?= $(BUILD)/7_eco/$(DESIGN).def
-SPARE_USED ?= $(if $(IS_ECO_GRADE),$(BUILD)/7_eco/spares_used.txt)
+SPARE_USED ?=
 
 check-spares: eco
 	@mkdir -p $(BUILD)/reports

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# rpu-eco1.toml  Sign-off of rpu after the first metal-only change
+# rpu-eco1.toml  Sign-off of rpu with the output_stall bit
 # ---------------------------------------------------------------
 
 include = "signoff/rpu.limits.toml"
@@ -9,11 +9,10 @@ design  = "$design_file"
 # ---------------------------------------------------------------
 # Designs
 # ---------------------------------------------------------------
-# rpu-eco1 is rpu and rpu-1150-eco1 is rpu-1150 after the change. The
-# Makefile passes -D level=GRADE -D base=BASE -D design_file=... with
-# GRADE=rpu-1150-eco1. The patched copy's synthesis is the reference of
-# the equivalence check, and the base's final database the start of
-# the frozen comparison.
+# rpu-eco1 is rpu and rpu-1150-eco1 is rpu-1150 with the output_stall
+# bit, each laid out afresh from the patched copy of the sources with
+# its base's constraints. The Makefile passes -D level=GRADE -D base=BASE
+# -D design_file=... with GRADE=rpu-1150-eco1.
 
 [vars]
 level       = "rpu-eco1"
@@ -24,36 +23,6 @@ design_file = "build/rpu-eco1/design.json"
 synth = "build/$level/1_synth/rpu.v"
 def   = "build/$level/7_eco/rpu.def"
 gds   = "build/$level/7_eco/rpu.gds"
-
-# ---------------------------------------------------------------
-# Frozen base
-# ---------------------------------------------------------------
-# The change may touch M1 to M4 and the vias V1 to V3. The cells, their
-# places, the fill, the pins, the outline and every layer from V4 up
-# stay the base's. The start is the base's final DEF, which sign-off's
-# own database reader can load.
-
-[frozen]
-start  = "build/$base/7_eco/rpu.def"
-keep   = ["base_layers", "pins", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "metal-only change on release 1.3's base layers"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
 
 # ---------------------------------------------------------------
 # Modes
