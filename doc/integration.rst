@@ -150,12 +150,12 @@ The block was closed with the periods and uncertainties in the table
 below, so the jitter and margin that the SoC's clocks bring must fit in
 the uncertainty. Both clocks must run freely during and after a reset.
 
-============  =============  ============  ===========  ==========
-Clock         func period    shift period  Setup unc.   Hold unc.
-============  =============  ============  ===========  ==========
-``clk_core``  943 ps (a)     10 ns         28 ps        8 ps
-``clk_pix``   2,500 ps       10 ns         75 ps        8 ps
-============  =============  ============  ===========  ==========
+============  ==================  ============  ===========  ==========
+Clock         func period         shift period  Setup unc.   Hold unc.
+============  ==================  ============  ===========  ==========
+``clk_core``  943 ps (a)          10 ns         28 ps        8 ps
+``clk_pix``   2,500 ps or longer  10 ns         75 ps        8 ps
+============  ==================  ============  ===========  ==========
 
 (a) 870 ps in the grade ``rpu-1150``.
 
@@ -181,9 +181,12 @@ Clock                     SS          TT          FF
 asserted at once inside the block and released through a two-stage
 synchronizer of its own clock, and a second synchronizer of the other
 clock empties the other side of the input FIFO. The SoC therefore needs
-no reset synchronizer of its own. Each reset must be held low for at
-least 4 cycles of its own clock with that clock running, and both clocks
-must run while either reset is released.
+no reset synchronizer of its own. Behind its clk_core synchronizer the
+pixel reset passes one more clk_core register, and the core logic takes
+it only from that register. ``rst_core_n`` must be held low for at least
+4 clk_core cycles and 3 clk_pix cycles, and ``rst_pix_n`` for at least
+4 clk_pix cycles, with those clocks running. Both clocks must run while
+either reset is released.
 
 A reset port reaches its synchronizers and the two handshake flops
 within a bound of one clk_core period of the grade (943 ps, or 870 ps in
@@ -197,10 +200,10 @@ counts and the outcome of both resets together.
 Reset           Outcome
 ==============  ================================================================
 ``rst_pix_n``   ``s_axis_tready`` falls at once and the input FIFO is emptied.
-                A frame whose beats the ingest has begun to read, and whose
-                last pixel beat it has not yet read, is dropped and reported
-                in the next leading packet. Frames that the core has read are
-                processed and sent unchanged.
+                A frame of which a beat has been read or waits in the input
+                FIFO, and whose last pixel beat the core has not yet read, is
+                dropped and reported in the next leading packet. Frames that
+                the core has read are processed and sent unchanged.
 ``rst_core_n``  ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. All
                 processing, the frame roles and the status are cleared, and
                 the input FIFO is emptied. After the release the output stays

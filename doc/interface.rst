@@ -29,7 +29,7 @@ Port                      Dir   Width  Clock     Edge   Function
 ``m_axis_tuser``          out   1      clk_core  east   Leading packet beat
 ``m_axis_tready``         in    1      clk_core  east   Output backpressure
 ``clk_core``              in    1      --        south  Core clock, 943 ps
-``clk_pix``               in    1      --        south  Pixel clock, 2,500 ps, asynchronous to clk_core
+``clk_pix``               in    1      --        south  Pixel clock, 2,500 ps or longer, asynchronous to clk_core
 ``rst_core_n``            in    1      async     south  Core domain reset, active low
 ``rst_pix_n``             in    1      async     south  Pixel domain reset, active low
 ``scan_en``               in    1      --        south  Scan shift enable
@@ -149,7 +149,8 @@ processing reads, so the pixels of frame N+1 wait until the last SRAM
 read of frame N's final pass. The configuration packet of frame N+1 is
 parsed during frame N's processing. The FIFO also fills while a complete
 frame waits for its processing to start, because the ingest then reads no
-beat at all, configuration beats included.
+beat at all, configuration beats included. Otherwise the ingest reads each
+beat as soon as it has crossed, one beat per clk_core cycle.
 
 3 Output stream
 ===============
@@ -173,7 +174,10 @@ Beat  Bits     Field               Meaning
 0     15:6     reserved            0
 0     31:16    ``sequence``        Leading packets sent before this one since the core reset, modulo 65,536
 0     43:32    reserved            0
-0     63:44    ``solve_cycles``    clk_core cycles from the read of the last pixel beat to beat 0
+0     63:44    ``solve_cycles``    clk_core cycles, modulo 1,048,576, from the read of the last
+                                   pixel beat to the cycle in which beat 0 is shown with an idle
+                                   output register (it enters the output FIFO two cycles earlier),
+                                   including any wait for the previous frame's output
 1     31:0     ``h11``             Solved homography, Q3.20 sign-extended to 32 bits
 1     63:32    ``h12``
 2     31:0     ``h13``
@@ -226,20 +230,22 @@ A frame with a template is followed by a height packet of W x H / 4 beats,
 in template raster order, four heights a beat (pixel x in bits
 16(x mod 4)+15 : 16(x mod 4)), with ``m_axis_tuser`` low and
 ``m_axis_tlast`` on the last beat. A height is a signed 16-bit number of
-millimetres, saturated to -32,767 to 32,767. The code 0x8000 (-32,768)
-marks an invalid height. A height is invalid when its pixel warps outside
-the current ROI or outside the accepted denominator range, or when the
-intensity change along the line from the focus of expansion is below the
-threshold of section 3.7 of the specification, which includes the focus of
-expansion itself.
+millimetres, saturated to -32,767 to 32,767. A point above the road plane
+gives a negative height while the camera moves forward. The code 0x8000
+(-32,768) marks an invalid height. A height is invalid when its pixel
+warps outside the current ROI or outside the accepted denominator range,
+or when the intensity change along the line from the focus of expansion
+is below the threshold of section 3.7 of the specification, which
+includes the focus of expansion itself.
 
 3.3 Backpressure
 ----------------
 
 While ``m_axis_tready`` is low the output holds ``m_axis_tvalid`` and
 ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` stable. While
-``m_axis_tvalid`` is low, ``m_axis_tuser`` and ``m_axis_tlast`` are low and
-``m_axis_tdata`` is undefined. The final
+``m_axis_tvalid`` is low, ``m_axis_tdata`` is undefined, and ``m_axis_tuser``
+and ``m_axis_tlast`` are low, except from the assertion of ``rst_core_n`` to
+the next clk_core edge. The final
 pass stops issuing pixels while the output FIFO has too little room, and no
 height is lost or repeated. Backpressure during the leading packet delays
 the final pass. The eight solving passes are not affected.
@@ -255,22 +261,36 @@ leading packet or for the next.
 ========
 
 Each domain has its own active-low reset. Each is asserted asynchronously
-and released through a two-stage synchronizer of its own clock. Each must
-be held low for at least 4 cycles of its own clock, with that clock
+and released through a two-stage synchronizer of its own clock.
+``rst_core_n`` must be held low for at least 4 clk_core cycles and 3 clk_pix
+cycles, and ``rst_pix_n`` for at least 4 clk_pix cycles, with those clocks
 running. Both clocks must run while either reset is released.
 
 4.1 Pixel reset alone
 ---------------------
 
+A frame is in flight when, by the first clk_core edge after ``rst_pix_n``
+falls, the ingest has read the first beat of its configuration packet and
+not yet its last pixel beat, or when its first configuration beat
+(``s_axis_tuser`` high) has crossed and waits unread in the input FIFO,
+also behind stray pixel beats. Stray pixel beats (``s_axis_tuser`` low)
+that wait unread are not a frame, and a frame whose drop is already
+decided, with its pixel packet being discarded, is not dropped again. A
+beat has crossed from the second clk_core edge after the clk_pix edge that
+accepted it. A first configuration beat that has not crossed by the last
+clk_core edge before the fall is emptied with the FIFO, and no bit reports
+its frame. The table below gives the outcome of a pixel reset alone.
+
 ==================================  ================================================================
 When                                Outcome
 ==================================  ================================================================
 ``rst_pix_n`` falls                 ``s_axis_tready`` falls at once, no beat is accepted from then on
-While low                           The FIFO's write side is empty; within 3 clk_core cycles its read side is empty too
-Before the core reads the last      The partial frame is dropped, the ``dropped`` bit is set, and the
-pixel beat of a frame               next complete frame has no template
-After the core read that beat       The frame's processing and output continue unchanged, and ``output_stall`` is kept
-``rst_pix_n`` rises                 ``s_axis_tready`` rises on the third rising clk_pix edge after the release, or later while the FIFO is full
+First clk_core edge after the fall  The core can still read one beat
+While low                           The FIFO's write side is empty, and from the second clk_core edge after the fall the ingest reads nothing and the FIFO's read side is empty
+A frame in flight                   The frame is dropped, the ``dropped`` bit is set, and the next complete frame has no template
+No frame in flight                  Nothing is dropped, no status bit is set, and the next complete frame is solved against the last complete frame
+Last beat read by the first edge    The frame's processing and output continue unchanged, and ``output_stall`` is kept
+``rst_pix_n`` rises                 ``s_axis_tready`` rises on the third rising clk_pix edge after the release, or later while the FIFO is full, and the FIFO's read side restarts at the third clk_core edge after the release
 First beat after release            Accepted on the first edge at which ``s_axis_tready`` is high, and parsed by rule 2.4
 ==================================  ================================================================
 
@@ -328,7 +348,7 @@ Current-frame reads and template read of a pixel   Go to different frame sets, s
 Even and odd column word writes of one beat        Go to different banks and may share a cycle
 Complete frame waiting and the next packets        The ingest reads no beat until the waiting frame's processing starts, and the beats wait in the input FIFO
 Configuration of frame N+1 and heights of frame N  Frame N+1's configuration waits in the ingest's registers, and the working copy is loaded only after frame N's last height has left the parallax unit
-Next frame's start and output backpressure         The next frame's processing starts only after the current frame's last height has entered the output FIFO
+Next frame's start and output backpressure         The next frame's processing starts only after the current frame's last height, or for a frame without a template the last beat of its leading packet, has entered the output FIFO
 Reset and a transfer in the same cycle             The reset wins, and the transfer does not complete
 Leading packet and heights of one frame            The leading packet always precedes the height packet
 Drop and leading packet beat 0 in one cycle        The drop is reported in the next leading packet

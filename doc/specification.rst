@@ -242,10 +242,11 @@ In the final pass, with the last solved homography, each template pixel
    height = trunc(r camera_h / ge)                          mm
 
 where trunc rounds toward zero and the result saturates to -32,767 to
-32,767. The height is invalid (0x8000) when the pixel is invalid, or when
-abs(ge) < 65,536 (a change of less than 256 grey levels along the full
-line from the FOE to the pixel, which includes the FOE itself and plain
-or FOE-aligned texture).
+32,767. A point above the road plane gives a negative height while the
+camera moves forward. The height is invalid (0x8000) when the pixel is
+invalid, or when abs(ge) < 65,536 (a change of less than 256 grey levels
+along the full line from the FOE to the pixel, which includes the FOE
+itself and plain or FOE-aligned texture).
 
 3.8 Solver
 ----------
@@ -381,12 +382,12 @@ writes into the old word, so the project simulates its own model
 
 The two clocks are asynchronous to each other and enter on the south edge.
 
-==========  ===========  ============  =============  ==================================
-Clock       func period  shift period  Uncertainty    Domain
-==========  ===========  ============  =============  ==================================
-clk_core    943 ps (a)   10 ns         28 / 8 ps      Everything after the FIFO read side
-clk_pix     2,500 ps     10 ns         75 / 8 ps      Input register and FIFO write side
-==========  ===========  ============  =============  ==================================
+==========  ==================  ============  =============  ==================================
+Clock       func period         shift period  Uncertainty    Domain
+==========  ==================  ============  =============  ==================================
+clk_core    943 ps (a)          10 ns         28 / 8 ps      Everything after the FIFO read side
+clk_pix     2,500 ps or longer  10 ns         75 / 8 ps      Input register and FIFO write side
+==========  ==================  ============  =============  ==================================
 
 (a) 870 ps in the grade ``rpu-1150``.
 
@@ -401,7 +402,12 @@ synchronized reset, so gated flops see the reset. ``s_axis_tready`` and
 ``m_axis_tvalid`` come from non-scan flops with an asynchronous clear
 from each reset port behind them. A reset of either domain empties the
 input FIFO on both sides through synchronized copies of the other
-domain's reset.
+domain's reset. The pixel reset's copy in the core domain
+(``u_reset_copy_core``) feeds one more clk_core register (``pix_reset``
+in ``rpu.sv``), which has no reset of its own and loads in every cycle.
+The ingest and the FIFO's read side take the pixel reset from that
+register alone, so every core register sees it on a clk_core edge and
+never as an asynchronous edge.
 
 The functional crossings are the FIFO pointers (Gray code, two-flop
 ``rpu_sync``), the FIFO words (read only behind the synchronized write
@@ -447,7 +453,7 @@ Core latency, 256 x 64                535,913
 ====================================  =======================================
 
 The bench holds ``solve_cycles`` to this formula for every frame with a
-template.
+template whose processing starts as its last pixel beat is read.
 
 7 Floorplan
 ===========
