@@ -356,7 +356,7 @@ early: $(DESIGN_JSON)
 # placement, its proof and early sign-off run for the newest base.
 CI_FLOW_GRADE := rpu-b0
 CI_STEPS      := lint bench bench-eco1 bench-b0 check-lockstep-ci@rpu-b0 \
-                 $(addsuffix @$(CI_FLOW_GRADE),synth slvt ci-place equiv early check-floorplan)
+                 $(addsuffix @$(CI_FLOW_GRADE),synth slvt check-pixel-reset check-pixel-reset-negative ci-place equiv early check-floorplan)
 
 .PHONY: ci slvt
 

@@ -15,7 +15,7 @@ CHECK_SEED   ?= 1
         check-targets check-pins check-spares check-scripts-negative pin-table pin-list spare-table \
         check-macro-gates
 
-check-scripts: check-scan check-reset check-targets check-pins check-spares $(if $(IS_B0_GRADE),check-macro-gates check-lockstep)
+check-scripts: check-scan check-reset check-pixel-reset-final check-targets check-pins check-spares $(if $(IS_B0_GRADE),check-macro-gates check-lockstep)
 
 # ---------------------------------------------------------------
 # Scan shift through every chain
@@ -96,6 +96,31 @@ check-macro-gates: eco
 	STAGE_DEF=$(MACRO_GATE_DEF) $(PNR_RUN) scripts/macro_gate_check.tcl
 
 # ---------------------------------------------------------------
+# Pixel reset into the core domain
+# ---------------------------------------------------------------
+# The core domain runs on through a pixel reset, so its logic takes that
+# reset only from a clk_core register behind the reset copy. Any netlist
+# of the design can be checked (PIXEL_RESET_NETLIST=...), and sign-off's
+# own checks read the final one.
+PIXEL_RESET_NETLIST ?= $(SYNTH_NETLIST)
+PIXEL_RESET_REPORT   = $(BUILD)/reports/pixel_reset_$(notdir $(patsubst %/,%,$(dir $(PIXEL_RESET_NETLIST)))).rpt
+PIXEL_RESET_FAULT    = tests/negative/pixel_reset_mixed.v
+
+.PHONY: check-pixel-reset check-pixel-reset-final check-pixel-reset-negative
+
+check-pixel-reset: $(PIXEL_RESET_NETLIST)
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/pixel_reset_check.py $(PIXEL_RESET_NETLIST) | tee $(PIXEL_RESET_REPORT)
+
+check-pixel-reset-final: eco
+	$(MAKE) --no-print-directory check-pixel-reset PIXEL_RESET_NETLIST=$(BUILD)/7_eco/$(DESIGN).v
+
+check-pixel-reset-negative: $(PIXEL_RESET_FAULT)
+	@mkdir -p $(NEGATIVE_DIR)
+	$(call expect_failure,pixel_reset,$(PYTHON) scripts/pixel_reset_check.py $(PIXEL_RESET_FAULT),VIOLATION +u_ingest\.frame_pending/D clk_core: D cone also holds port s_axis_tvalid$$)
+	@echo "negative: the pixel reset check failed on its broken input"
+
+# ---------------------------------------------------------------
 # Pin table of the integration notes
 # ---------------------------------------------------------------
 # Regenerates doc/pin_table.rst from the final layout; fails on a port
@@ -157,6 +182,7 @@ check-scripts-negative: eco $(SYNTH_NETLIST)
 	STAGE_DEF=$(SPARE_DEF) FAULTY_DEF=$(NEGATIVE_DIR)/spare_unlisted.def \
 	  $(PNR_RUN) tests/negative/spare_unlisted.tcl > $(NEGATIVE_DIR)/spare_unlisted_fault.log 2>&1
 	$(call expect_failure,spare_unlisted,env STAGE_DEF=$(NEGATIVE_DIR)/spare_unlisted.def SPARE_USED=$(SPARE_USED) $(PNR_RUN) scripts/spare_check.tcl,input A of spare_g00_[0-9]+_nand2x1 is not tied in its island)
+	$(MAKE) --no-print-directory check-pixel-reset-negative
 ifneq ($(IS_B0_GRADE),)
 	$(call expect_failure,patch_scope,python3 scripts/patch_scope.py b0/negative/bench.patch,touches tb/rpu_tb.sv)
 	STAGE_DEF=$(BUILD)/4_cts/$(DESIGN).def FAULTY_DEF=$(NEGATIVE_DIR)/macro_past_gate.def \
