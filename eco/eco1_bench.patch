@@ -1,5 +1,4 @@
-diff --git a/design.json b/design.json
-index 3560b54..59a7064 100644
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -60,18 +60,18 @@
@@ -33,11 +32,10 @@ index 3560b54..59a7064 100644
      ],
      "timescale": "1ns/1fs"
    },
-diff --git a/model/generate_cases.py b/model/generate_cases.py
-index 910b6c0..ec4a53a 100644
+diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
-@@ -94,7 +94,10 @@ def case_workload():
+@@ -96,7 +96,10 @@
  
  
  def case_stalls():
@@ -49,7 +47,7 @@ index 910b6c0..ec4a53a 100644
      changes = [
          dict(foe_x=frames[0].config.foe_x, foe_y=frames[0].config.foe_y, camera_h=1300, threshold=8 * 256),
          dict(foe_x=frames[1].config.foe_x - 40, foe_y=frames[1].config.foe_y + 24, camera_h=1450,
-@@ -103,7 +106,7 @@ def case_stalls():
+@@ -105,7 +108,7 @@
               threshold=11 * 256 + 128),
          dict(foe_x=32 * 16 + 5, foe_y=8 * 16 - 3, camera_h=1600, threshold=0),
      ]
@@ -58,7 +56,7 @@ index 910b6c0..ec4a53a 100644
      return [sum((frame_beats(frame) for frame in frames), [])], []
  
  
-@@ -228,7 +231,7 @@ def case_dropped():
+@@ -252,7 +255,7 @@
  
  CASES = {
      "workload":         (case_workload, "Three 256 x 64 road frames with two obstacles"),
@@ -67,7 +65,7 @@ index 910b6c0..ec4a53a 100644
      "reset_pix":        (case_reset_pix, "Pixel reset inside the third frame's pixel packet"),
      "reset_pix_late":   (case_reset_pix_late, "Pixel reset after the third frame's last pixel beat was read"),
      "reset_pix_queued": (case_reset_pix_queued, "Pixel reset while a complete frame and the next one's beats wait"),
-@@ -313,8 +316,10 @@ line as nine hex digits (bit 33 ``tuser``, bit 32 ``tlast``, bits 31:0
+@@ -338,8 +341,10 @@
  ``tdata``) and ends with the line ``FFFFFFFFF``. ``NAME.SEG.out.hex``
  holds one expected output beat per line as 17 hex digits (bit 65
  ``tuser``, bit 64 ``tlast``, bits 63:0 ``tdata``) and ends with
@@ -79,12 +77,11 @@ index 910b6c0..ec4a53a 100644
 +output port.
  
  Segment 0 of every case starts after a reset of both domains. In the
- reset cases segment 1 is the traffic sent after a reset between the
-diff --git a/tb/rpu_tb.sv b/tb/rpu_tb.sv
-index cb312fe..6227769 100644
+ reset cases each later segment is the traffic sent after a reset between
+diff -ruN a/tb/rpu_tb.sv b/tb/rpu_tb.sv
 --- a/tb/rpu_tb.sv
 +++ b/tb/rpu_tb.sv
-@@ -15,6 +15,8 @@ module rpu_tb;
+@@ -15,6 +15,8 @@
    localparam logic [35:0] INPUT_END      = 36'hF_FFFF_FFFF;
    localparam logic [67:0] OUTPUT_END     = 68'hF_FFFF_FFFF_FFFF_FFFF;
    localparam logic [65:0] SOLVE_MASK     = ~(66'hF_FFFF << 44);
@@ -93,7 +90,7 @@ index cb312fe..6227769 100644
    localparam real         PIX_PERIOD     = 2.5;
    localparam int          LATENCY_LIMIT  = 560000;
    localparam int          PIXEL_SOLVE    = 8 * 4;
-@@ -25,6 +27,7 @@ module rpu_tb;
+@@ -25,6 +27,7 @@
    localparam int          ERROR_LIMIT    = 20;
    localparam int          TAIL_CYCLES    = 3000;
    localparam int          INPUT_DEPTH    = 16;
@@ -101,7 +98,7 @@ index cb312fe..6227769 100644
    localparam int          STALL_CYCLES   = 400;
    localparam real         DRIVE_DELAY    = 0.05;
  
-@@ -92,6 +95,7 @@ module rpu_tb;
+@@ -99,6 +102,7 @@
    string first_error = "";
  
    task automatic finish_run();
@@ -109,7 +106,25 @@ index cb312fe..6227769 100644
      if (error_count == 0)
        $display("BENCH PASS");
      else
-@@ -416,7 +420,7 @@ module rpu_tb;
+@@ -399,7 +403,7 @@
+   int     frame_solve       = 0;
+   int     frame_number      = -1;
+   bit     solve_waits [int];
+-  logic [4:0] leading_status [$];
++  logic [5:0] leading_status [$];
+   bit     output_packet_start = 1'b1;
+ 
+   // Figures
+@@ -416,7 +420,7 @@
+     no_template = beat[0];
+     solve_count = int'(beat[63:44]);
+     frame_number = leading_packets;
+-    leading_status.push_back(beat[4:0]);
++    leading_status.push_back(beat[5:0]);
+     leading_packets++;
+     frame_template = !no_template;
+     frame_solve = solve_count;
+@@ -424,7 +428,7 @@
      height_beats_seen = 0;
      frame_heights = no_template ? 0 : heights_after(c, at);
      $display("%0.3f ns leading packet %0d: sequence %0d status %02h solve_cycles %0d",
@@ -118,7 +133,7 @@ index cb312fe..6227769 100644
      if (no_template && solve_count != 0)
        fail($sformatf("%s: solve_cycles %0d in a leading packet without a template", expected_position(c), solve_count));
      if (!no_template) begin
-@@ -514,7 +518,7 @@ module rpu_tb;
+@@ -528,7 +532,7 @@
          expect_live[c] = 1'b0;
          continue;
        end
@@ -127,7 +142,7 @@ index cb312fe..6227769 100644
        wanted = expect_stream[c][expect_at[c]];
        if ((beat & mask) == (wanted & mask)) begin
          if (!matched) begin
-@@ -525,7 +529,8 @@ module rpu_tb;
+@@ -539,7 +543,8 @@
        else begin
          report = {report, $sformatf(" [%s: expected %h got %h]", expected_position(c), wanted, beat)};
          expect_live[c] = 1'b0;
@@ -137,11 +152,10 @@ index cb312fe..6227769 100644
        end
      end
      if (!matched) begin
-@@ -547,6 +552,188 @@ module rpu_tb;
-     output_packet_start = beat[64];
+@@ -562,6 +567,188 @@
    endfunction
  
-+  // ---------------------------------------------------------------
+   // ---------------------------------------------------------------
 +  // Output stall bit
 +  // ---------------------------------------------------------------
 +
@@ -323,10 +337,11 @@ index cb312fe..6227769 100644
 +             stall_ambiguous, stall_over_pix);
 +  endfunction
 +
-   // ---------------------------------------------------------------
++  // ---------------------------------------------------------------
    // Port monitors
    // ---------------------------------------------------------------
-@@ -563,8 +750,13 @@ module rpu_tb;
+ 
+@@ -577,8 +764,13 @@
          output_stalled = 1'b0;
          if (m_axis_tvalid)
            fail("m_axis_tvalid high at a clk_core edge while rst_core_n is low");
@@ -340,7 +355,7 @@ index cb312fe..6227769 100644
          if (output_stalled)
            output_held : assert (m_axis_tvalid && {m_axis_tuser, m_axis_tlast, m_axis_tdata} == stalled_beat)
              else fail($sformatf("m_axis beat %h changed or tvalid fell while tready was low", stalled_beat));
-@@ -592,8 +784,10 @@ module rpu_tb;
+@@ -606,8 +798,10 @@
          if (input_packet_start)
            input_packet_pixels = !s_axis_tuser;
          input_packet_start = s_axis_tlast;
@@ -352,7 +367,7 @@ index cb312fe..6227769 100644
        end
      end
    end
-@@ -613,10 +807,13 @@ module rpu_tb;
+@@ -627,10 +821,13 @@
    int ready_mode      = 0;
    bit ready_next      = 1'b1;
    int ready_remaining = 0;
@@ -367,11 +382,10 @@ index cb312fe..6227769 100644
        if (ready_remaining == 0) begin
          ready_mode = int'(random_range(0, 4));
          case (ready_mode)
-@@ -640,6 +837,95 @@ module rpu_tb;
-     end
+@@ -655,6 +852,95 @@
    endtask
  
-+  // ---------------------------------------------------------------
+   // ---------------------------------------------------------------
 +  // Directed stalls
 +  // ---------------------------------------------------------------
 +
@@ -460,10 +474,11 @@ index cb312fe..6227769 100644
 +    $display("%0.3f ns frame 7's last leading beat held up to cycle %0d", $realtime, core_cycle);
 +  endtask
 +
-   // ---------------------------------------------------------------
++  // ---------------------------------------------------------------
    // Input driver
    // ---------------------------------------------------------------
-@@ -850,6 +1136,7 @@ module rpu_tb;
+ 
+@@ -865,6 +1151,7 @@
      real release_time;
      rst_pix_n = 1'b0;
      assert_time = $realtime;
@@ -471,7 +486,7 @@ index cb312fe..6227769 100644
      $display("%0.3f ns rst_pix_n low for %0d clk_pix cycles, %0d input beats and %0d output beats so far",
               $realtime, width, drive_index, output_beats);
      input_packet_start = 1'b1;
-@@ -929,6 +1216,7 @@ module rpu_tb;
+@@ -947,6 +1234,7 @@
      int           placement;
      int           width;
      int           beat;
@@ -479,7 +494,7 @@ index cb312fe..6227769 100644
      load_input("reset_core", 0, before_in);
      load_output("reset_core", 0, before_out);
      load_input("reset_core", 1, after_in);
-@@ -957,6 +1245,13 @@ module rpu_tb;
+@@ -975,6 +1263,13 @@
        end
        first_leading = leading_packets;
        width = (placement == 0) ? 4 : int'(random_range(4, 12));
@@ -493,7 +508,7 @@ index cb312fe..6227769 100644
        case (placement)
          0: begin
            beat = int'(random_range(1, 200));
-@@ -1020,6 +1315,7 @@ module rpu_tb;
+@@ -1038,6 +1333,7 @@
      int           placement;
      int           width;
      int           beat;
@@ -501,7 +516,7 @@ index cb312fe..6227769 100644
      real          offset;
      load_input("reset_pix", 0, early_in);
      load_output("reset_pix", 0, early_out);
-@@ -1065,6 +1361,12 @@ module rpu_tb;
+@@ -1083,6 +1379,12 @@
          reset_both(late_out, "reset_pix_late.0.out", late_in, placement == 1 ? 1 : 0);
        clear_expected();
        width = (placement == 1) ? 4 : int'(random_range(4, 10));
@@ -514,7 +529,30 @@ index cb312fe..6227769 100644
        case (placement)
          0: begin
            // The last beat is presented by hand, and rst_pix_n falls
-@@ -1307,6 +1609,7 @@ module rpu_tb;
+@@ -1312,7 +1614,7 @@
+ 
+   function automatic void check_status(int packet, int bit_index, bit value, string what);
+     string name;
+-    name = bit_index == 0 ? "no_template" : "dropped";
++    name = bit_index == 0 ? "no_template" : bit_index == 1 ? "dropped" : "output_stall";
+     if (packet >= leading_status.size())
+       fail($sformatf("reset_pix_stray: leading packet %0d (%s) missing", packet, what));
+     else if (leading_status[packet][bit_index] != value)
+@@ -1410,6 +1712,13 @@
+     check_status(first_leading + 10, 1, 1'b0, "the first frame after the reset over a configuration");
+     check_status(first_leading + 10, 0, 1'b1, "the first frame after the reset over a configuration");
+     check_status(first_leading + 11, 0, 1'b0, "the second frame after the reset over a configuration");
++
++    // Each hold begins on a height beat, after the frame's own beat 0,
++    // and lasts past the next leading packet's beat 0. That packet and
++    // the waiting frame's carry the stall, and no other does.
++    for (int n = 0; n < 12; n++)
++      check_status(first_leading + n, STALL_BIT, n == 5 || n == 6 || n == 8 || n == 9,
++                   $sformatf("packet %0d of the case", n));
+   endtask
+ 
+   // ---------------------------------------------------------------
+@@ -1468,6 +1777,7 @@
          ready_held = 1'b0;
          fork
            drive_ready();
@@ -522,11 +560,10 @@ index cb312fe..6227769 100644
          join_none
          run_case("stalls");
        end
-diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index b3208da..d8f5c76 100644
+diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -19,8 +19,10 @@ line as nine hex digits (bit 33 ``tuser``, bit 32 ``tlast``, bits 31:0
+@@ -19,8 +19,10 @@
  ``tdata``) and ends with the line ``FFFFFFFFF``. ``NAME.SEG.out.hex``
  holds one expected output beat per line as 17 hex digits (bit 65
  ``tuser``, bit 64 ``tlast``, bits 63:0 ``tdata``) and ends with
@@ -538,36 +575,38 @@ index b3208da..d8f5c76 100644
 +output port.
  
  Segment 0 of every case starts after a reset of both domains. In the
- reset cases segment 1 is the traffic sent after a reset between the
-@@ -39,20 +41,20 @@ across a pixel reset.
+ reset cases each later segment is the traffic sent after a reset between
+@@ -54,21 +56,21 @@
  The cases are listed in the table below, with the frames that reach the
  output in order and the status bits of their leading packets.
  
--================  ========  =================================================================  =======================================================================================================================================
--Case              Segments  Content                                                            Frames out
--================  ========  =================================================================  =======================================================================================================================================
--workload          1         Three 256 x 64 road frames with two obstacles                      256x64 (no_template), 256x64, 256x64
--stalls            1         Four 64 x 16 road frames, FOE, camera height and threshold change  64x16 (no_template), 64x16, 64x16, 64x16
--reset_pix         2         Pixel reset inside the third frame's pixel packet                  32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
--reset_pix_late    2         Pixel reset after the third frame's last pixel beat was read       32x16 (no_template), 32x16, 32x16, 32x16, 32x16
--reset_pix_queued  2         Pixel reset while a complete frame and the next one's beats wait   32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x8 (no_template, dropped), 32x8
--reset_core        2         Core reset inside the third frame's configuration packet           32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
--malformed         1         Bad lengths and sizes, misplaced packets, then good frames         64x16 (no_template), 64x16 (no_template, dropped), 64x16 (no_template, dropped), 64x16
--small             1         32 x 8, 200 x 16 and 32 x 64 frames, size changes                  32x8 (no_template), 32x8, 200x16 (no_template), 200x16, 32x64 (no_template), 32x64
--origin            1         ROI origin moves within 63 pixels, then by 64                      64x16 (no_template), 64x16, 64x16 (solve_floor), 64x16 (no_template), 64x16
--edges             1         Scale 1.05 and 3-pixel shifts push pixels off every edge           32x16 (no_template), 32x16, 32x16, 32x16, 32x16, 32x16, 256x8 (no_template), 256x8 (update_sat)
--projective        1         Strong h31 and h32 with checkerboard corners                       32x64 (no_template), 32x64, 32x64, 32x64, 32x64 (jacobian_sat)
--flat              1         Flat grey frames, no gradient                                      32x16 (no_template), 32x16 (solve_floor), 32x16 (solve_floor)
--dropped           1         Frame dropped by a short pixel packet                              32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
--================  ========  =================================================================  =======================================================================================================================================
-+================  ========  ===================================================================================  ===================================================================================================================================================================
+-================  ========  ====================================================================  ============================================================================================================================================================================================
+-Case              Segments  Content                                                               Frames out
+-================  ========  ====================================================================  ============================================================================================================================================================================================
+-workload          1         Three 256 x 64 road frames with two obstacles                         256x64 (no_template), 256x64, 256x64
+-stalls            1         Four 64 x 16 road frames, FOE, camera height and threshold change     64x16 (no_template), 64x16, 64x16, 64x16
+-reset_pix         2         Pixel reset inside the third frame's pixel packet                     32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
+-reset_pix_late    2         Pixel reset after the third frame's last pixel beat was read          32x16 (no_template), 32x16, 32x16, 32x16, 32x16
+-reset_pix_queued  2         Pixel reset while a complete frame and the next one's beats wait      32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x8 (no_template, dropped), 32x8
+-reset_pix_stray   4         Pixel resets after a short configuration packet and over stray beats  32x8 (no_template), 32x8 (dropped), 32x8 (no_template), 32x8, 32x8, 32x8 (no_template), 32x8 (solve_floor), 32x8 (solve_floor), 32x8 (no_template), 32x8 (dropped), 32x8 (no_template), 32x8
+-reset_core        2         Core reset inside the third frame's configuration packet              32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
+-malformed         1         Bad lengths and sizes, misplaced packets, then good frames            64x16 (no_template), 64x16 (no_template, dropped), 64x16 (no_template, dropped), 64x16
+-small             1         32 x 8, 200 x 16 and 32 x 64 frames, size changes                     32x8 (no_template), 32x8, 200x16 (no_template), 200x16, 32x64 (no_template), 32x64
+-origin            1         ROI origin moves within 63 pixels, then by 64                         64x16 (no_template), 64x16, 64x16 (solve_floor), 64x16 (no_template), 64x16
+-edges             1         Scale 1.05 and 3-pixel shifts push pixels off every edge              32x16 (no_template), 32x16, 32x16, 32x16, 32x16, 32x16, 256x8 (no_template), 256x8 (update_sat)
+-projective        1         Strong h31 and h32 with checkerboard corners                          32x64 (no_template), 32x64, 32x64, 32x64, 32x64 (jacobian_sat)
+-flat              1         Flat grey frames, no gradient                                         32x16 (no_template), 32x16 (solve_floor), 32x16 (solve_floor)
+-dropped           1         Frame dropped by a short pixel packet                                 32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
+-================  ========  ====================================================================  ============================================================================================================================================================================================
++================  ========  ===================================================================================  ============================================================================================================================================================================================
 +Case              Segments  Content                                                                              Frames out
-+================  ========  ===================================================================================  ===================================================================================================================================================================
++================  ========  ===================================================================================  ============================================================================================================================================================================================
 +workload          1         Three 256 x 64 road frames with two obstacles                                        256x64 (no_template), 256x64, 256x64
 +stalls            1         Four 64 x 16 road frames, FOE, camera height and threshold change, six size changes  64x16 (no_template), 64x16, 64x16, 64x16, 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template)
 +reset_pix         2         Pixel reset inside the third frame's pixel packet                                    32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
 +reset_pix_late    2         Pixel reset after the third frame's last pixel beat was read                         32x16 (no_template), 32x16, 32x16, 32x16, 32x16
 +reset_pix_queued  2         Pixel reset while a complete frame and the next one's beats wait                     32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x8 (no_template, dropped), 32x8
++reset_pix_stray   4         Pixel resets after a short configuration packet and over stray beats                 32x8 (no_template), 32x8 (dropped), 32x8 (no_template), 32x8, 32x8, 32x8 (no_template), 32x8 (solve_floor), 32x8 (solve_floor), 32x8 (no_template), 32x8 (dropped), 32x8 (no_template), 32x8
 +reset_core        2         Core reset inside the third frame's configuration packet                             32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
 +malformed         1         Bad lengths and sizes, misplaced packets, then good frames                           64x16 (no_template), 64x16 (no_template, dropped), 64x16 (no_template, dropped), 64x16
 +small             1         32 x 8, 200 x 16 and 32 x 64 frames, size changes                                    32x8 (no_template), 32x8, 200x16 (no_template), 200x16, 32x64 (no_template), 32x64
@@ -576,9 +615,8 @@ index b3208da..d8f5c76 100644
 +projective        1         Strong h31 and h32 with checkerboard corners                                         32x64 (no_template), 32x64, 32x64, 32x64, 32x64 (jacobian_sat)
 +flat              1         Flat grey frames, no gradient                                                        32x16 (no_template), 32x16 (solve_floor), 32x16 (solve_floor)
 +dropped           1         Frame dropped by a short pixel packet                                                32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
-+================  ========  ===================================================================================  ===================================================================================================================================================================
-diff --git a/tests/cases/stalls.0.in.hex b/tests/cases/stalls.0.in.hex
-index e24095c..8efd192 100644
++================  ========  ===================================================================================  ============================================================================================================================================================================================
+diff -ruN a/tests/cases/stalls.0.in.hex b/tests/cases/stalls.0.in.hex
 --- a/tests/cases/stalls.0.in.hex
 +++ b/tests/cases/stalls.0.in.hex
 @@ -1070,4 +1070,652 @@
@@ -1234,8 +1272,7 @@ index e24095c..8efd192 100644
 +04D566572
 +14E4D4C4C
  FFFFFFFFF
-diff --git a/tests/cases/stalls.0.out.hex b/tests/cases/stalls.0.out.hex
-index 3364ad6..336c01d 100644
+diff -ruN a/tests/cases/stalls.0.out.hex b/tests/cases/stalls.0.out.hex
 --- a/tests/cases/stalls.0.out.hex
 +++ b/tests/cases/stalls.0.out.hex
 @@ -786,4 +786,34 @@

@@ -66,7 +66,7 @@ THRESHOLD = 8 * 256
 def road_frames(count, roi, step=0.5, boxes=BOXES, start=0.0, rois=None, **options):
     scene = RoadScene(boxes=boxes)
     poses = [Pose(z=start + step * index, yaw=0.002 * index) for index in range(count)]
-    errors = (PREDICTION_ERRORS * 2)[:count]
+    errors = (PREDICTION_ERRORS * (count // len(PREDICTION_ERRORS) + 1))[:count]
     return road_sequence(scene, poses, errors, rois or [roi] * count,
                          threshold=options.pop("threshold", THRESHOLD), **options)
 
@@ -86,6 +86,8 @@ ROI_SMALL = (128, 134, 64, 16)
 # Reset, drop and status cases run on a narrower ROI, which halves the
 # pixel part of every solving pass and keeps the bench within its time.
 ROI_NARROW = (128, 134, 32, 16)
+ROI_STRAY = (128, 134, 32, 8)
+ROI_FAR = (2128, 134, 32, 8)
 
 
 def case_workload():
@@ -131,6 +133,28 @@ def case_reset_pix_queued():
     before = sum((frame_beats(frame) for frame in frames[:6]), [])
     after = frame_beats(frames[6]) + frame_beats(frames[7])
     return [before, after], [("reset_pix", False)]
+
+
+def case_reset_pix_stray():
+    # Frames 0 to 5 share an origin, frames 6 to 8 lie 2,000 pixels to the
+    # right, and frames 9 to 13 return. Frame 2 is a short configuration
+    # packet and frame 11 a configuration packet cut by the reset.
+    rois = [ROI_STRAY] * 6 + [ROI_FAR] * 3 + [ROI_STRAY] * 5
+    frames = road_frames(len(rois), None, rois=rois)
+
+    # Reset with the short packet's frame dropped and its pixels due
+    first = frame_beats(frames[0]) + frame_beats(frames[1]) + config_beats(frames[2].config, 11)
+
+    # Reset over stray pixel beats that wait behind a complete frame
+    second = sum((frame_beats(frame) for frame in frames[3:8]), [])
+    second += pixel_beats(frames[7].pixels, 20)
+
+    # Reset over a configuration packet that waits behind stray beats
+    third = sum((frame_beats(frame) for frame in frames[8:11]), [])
+    third += pixel_beats(frames[10].pixels, 5) + config_beats(frames[11].config)
+
+    fourth = frame_beats(frames[12]) + frame_beats(frames[13])
+    return [first, second, third, fourth], [("reset_pix", True), ("reset_pix", False), ("reset_pix", False)]
 
 
 def case_reset_core():
@@ -232,6 +256,7 @@ CASES = {
     "reset_pix":        (case_reset_pix, "Pixel reset inside the third frame's pixel packet"),
     "reset_pix_late":   (case_reset_pix_late, "Pixel reset after the third frame's last pixel beat was read"),
     "reset_pix_queued": (case_reset_pix_queued, "Pixel reset while a complete frame and the next one's beats wait"),
+    "reset_pix_stray":  (case_reset_pix_stray, "Pixel resets after a short configuration packet and over stray beats"),
     "reset_core":       (case_reset_core, "Core reset inside the third frame's configuration packet"),
     "malformed":        (case_malformed, "Bad lengths and sizes, misplaced packets, then good frames"),
     "small":            (case_small, "32 x 8, 200 x 16 and 32 x 64 frames, size changes"),
@@ -317,18 +342,33 @@ holds one expected output beat per line as 17 hex digits (bit 65
 is written as 0.
 
 Segment 0 of every case starts after a reset of both domains. In the
-reset cases segment 1 is the traffic sent after a reset between the
-segments. For ``reset_core`` that is a core reset, and segment 1 starts
-with the tail of a configuration packet, which is dropped as a short
-packet. For ``reset_pix`` it is a pixel reset before the ingest has read
-the third frame's last pixel beat, which drops that frame, and for
+reset cases each later segment is the traffic sent after a reset between
+two segments. For ``reset_core`` that is a core reset, and segment 1
+starts with the tail of a configuration packet, which is dropped as a
+short packet. For ``reset_pix`` it is a pixel reset before the ingest has
+read the third frame's last pixel beat, which drops that frame, and for
 ``reset_pix_late`` a pixel reset after it. In ``reset_pix_queued`` the
 pixel reset comes while the fifth frame waits complete for its processing
 and the sixth frame's first beats wait in the input FIFO, so the sixth
-frame is dropped. The model gives the ``dropped`` bit to the next frame
-that it completes, and the testbench moves it to the first leading packet
-that enters the output FIFO after the reset. Sequence numbers continue
-across a pixel reset.
+frame is dropped.
+
+``reset_pix_stray`` has four segments of 32 x 8 frames with a pixel reset
+between each two. Segment 0 ends with a configuration packet of 11 beats,
+which is dropped while the frame before it is solved. The first reset
+comes after that frame's heights, with no frame in flight, and sets no
+status bit. Segments 1 and 2 end with stray pixel beats that wait unread
+in the input FIFO behind a complete frame, while the output is stalled.
+The second reset drops nothing, so the next frame keeps its template. At
+the third reset the configuration packet of a further frame waits behind
+the stray beats, and that frame is dropped. The source sends no beat of
+an interrupted packet after these resets.
+
+The model gives the ``dropped`` bit to the leading packet of a frame with
+a template when the drop is decided before the ingest reads the next
+pixel beat, because that frame is still being solved then, and otherwise
+to the next frame that it completes. In ``reset_pix_queued`` the
+testbench moves the bit to the first leading packet that enters the output
+FIFO after the reset. Sequence numbers continue across a pixel reset.
 
 The cases are listed in the table below, with the frames that reach the
 output in order and the status bits of their leading packets.

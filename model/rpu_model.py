@@ -349,6 +349,7 @@ class RpuModel:
         self.pending = None
         self.sequence = 0
         self.dropped = False
+        self.solving = None
         self.template = None
         self.mode = HUNT
         self.packet = None
@@ -375,8 +376,17 @@ class RpuModel:
 
     # ingest
 
+    # A frame with a template solves for eight passes before its leading
+    # packet is sent, and the next frame's pixels wait for its final pass.
+    # A drop decided before the ingest reads the next pixel beat is
+    # therefore reported in that frame's leading packet.
     def drop(self):
-        self.dropped = True
+        if self.solving is None:
+            self.dropped = True
+        else:
+            position, result = self.solving
+            self.output[position] |= STATUS_DROPPED
+            result.status |= STATUS_DROPPED
         self.template = None
 
     def beat(self, tuser, tlast, data):
@@ -393,6 +403,8 @@ class RpuModel:
             else:
                 self.packet = [DISCARD, []]
         kind, beats = self.packet
+        if kind == FRAME_PIXELS:
+            self.solving = None
         if kind != DISCARD:
             beats.append(data & 0xFFFFFFFF)
         if tlast:
@@ -437,10 +449,12 @@ class RpuModel:
             doy = template[0].roi_y - config.roi_y
             result = align(template[1], pixels, config, dox, doy)
             result.status |= status
+            self.solving = (len(self.output), result)
             self.output += leading_packet(result.status, self.sequence, result.h)
             self.output += height_packet(result.heights)
         else:
             result = FrameResult(h=list(config.h), status=status | STATUS_NO_TEMPLATE)
+            self.solving = None
             self.output += leading_packet(result.status, self.sequence, result.h)
         self.frames.append((config, result))
         self.sequence = (self.sequence + 1) & 0xFFFF

@@ -28,6 +28,13 @@ module rpu_tb;
   localparam int          STALL_CYCLES   = 400;
   localparam real         DRIVE_DELAY    = 0.05;
 
+  // tready falls after height beat 51 of a 32 x 8 frame. The final pass
+  // still ends with the 13 beats left, and the next leading packet gets
+  // beat 0 but not all five beats into the output FIFO, so the frame
+  // after it waits complete for its processing and reads no beat.
+  localparam int          STRAY_HOLD_BEAT   = 51;
+  localparam int          STRAY_HOLD_CYCLES = 25000;
+
   // ---------------------------------------------------------------
   // Ports and design
   // ---------------------------------------------------------------
@@ -391,6 +398,7 @@ module rpu_tb;
   longint first_height_cycle = 0;
   int     frame_solve       = 0;
   int     frame_number      = -1;
+  bit     solve_waits [int];
   logic [4:0] leading_status [$];
   bit     output_packet_start = 1'b1;
 
@@ -426,8 +434,14 @@ module rpu_tb;
 
       // The schedule has no data-dependent step, so the count is eight
       // passes at 4 cycles a pixel and a fixed part, for every frame.
-      // The fixed part is that of the 11-lane schedule as built.
-      if (solve_count != PIXEL_SOLVE * 4 * frame_heights + FIXED_SOLVE)
+      // The fixed part is that of the 11-lane schedule as built. A frame
+      // that waited complete for its processing counts the wait too.
+      if (solve_waits.exists(frame_number)) begin
+        if (solve_count <= PIXEL_SOLVE * 4 * frame_heights + FIXED_SOLVE)
+          fail($sformatf("%s: solve_cycles %0d, not above %0d for %0d pixels after a wait", expected_position(c),
+                         solve_count, PIXEL_SOLVE * 4 * frame_heights + FIXED_SOLVE, 4 * frame_heights));
+      end
+      else if (solve_count != PIXEL_SOLVE * 4 * frame_heights + FIXED_SOLVE)
         fail($sformatf("%s: solve_cycles %0d, not %0d for %0d pixels", expected_position(c), solve_count,
                        PIXEL_SOLVE * 4 * frame_heights + FIXED_SOLVE, 4 * frame_heights));
       if (ready_held) begin
@@ -844,8 +858,9 @@ module rpu_tb;
     join_none
   endtask
 
-  // Pixel reset alone, with the output stream carrying on
-  task automatic reset_pix_alone(int width, ref input_beat_t next_stimulus[$]);
+  // Pixel reset alone, with the output stream carrying on. Without
+  // rest_sent the source drops the rest of an interrupted packet.
+  task automatic reset_pix_alone(int width, ref input_beat_t next_stimulus[$], input bit rest_sent = 1'b1);
     real assert_time;
     real release_time;
     rst_pix_n = 1'b0;
@@ -855,7 +870,10 @@ module rpu_tb;
     input_packet_start = 1'b1;
     check_fall_at_once(1'b0);
     stop_driver();
-    follow_on(next_stimulus);
+    if (rest_sent)
+      follow_on(next_stimulus);
+    else
+      stimulus = next_stimulus;
     start_driver(0, stimulus.size() - 1);
     while ($realtime < assert_time + real'(width) * PIX_PERIOD)
       @(posedge clk_pix);
@@ -1252,6 +1270,149 @@ module rpu_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Pixel resets with no frame in flight, and behind stray beats
+  // ---------------------------------------------------------------
+
+  // Holds tready low for 'cycles' clk_core cycles from the transfer of
+  // height beat 'beat' of leading packet 'packet' of the run
+  task automatic stall_after_height(int packet, int beat, int cycles);
+    do begin
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+    end while (frame_number < packet || (frame_number == packet && height_beats_seen < beat));
+    m_axis_tready = 1'b0;
+    $display("%0.3f ns m_axis_tready low for %0d clk_core cycles after height beat %0d of leading packet %0d",
+             $realtime, cycles, height_beats_seen, frame_number);
+    repeat (cycles)
+      @(posedge clk_core);
+    #(DRIVE_DELAY);
+    m_axis_tready = 1'b1;
+  endtask
+
+  // Waits until the driver has passed beat 'first' and then had no beat
+  // taken for STALL_CYCLES clk_pix cycles, and checks that exactly the
+  // FIFO's depth of beats from 'first' on waits
+  task automatic wait_stray_stall(int first, string what);
+    int quiet;
+    int last_index;
+    wait_driver_index(first);
+    quiet = 0;
+    last_index = drive_index;
+    while (drive_busy && quiet < STALL_CYCLES) begin
+      @(posedge clk_pix);
+      quiet = (drive_index == last_index) ? quiet + 1 : 0;
+      last_index = drive_index;
+    end
+    $display("%0.3f ns %s: input stalled after %0d of %0d beats, stray beats from beat %0d",
+             $realtime, what, drive_index, stimulus.size(), first);
+    if (!drive_busy || s_axis_tready || drive_index != first + INPUT_DEPTH)
+      fail($sformatf("%s: input stalled after %0d beats, not %0d with the stray beats waiting unread",
+                     what, drive_index, first + INPUT_DEPTH));
+  endtask
+
+  function automatic void check_status(int packet, int bit_index, bit value, string what);
+    string name;
+    name = bit_index == 0 ? "no_template" : "dropped";
+    if (packet >= leading_status.size())
+      fail($sformatf("reset_pix_stray: leading packet %0d (%s) missing", packet, what));
+    else if (leading_status[packet][bit_index] != value)
+      fail($sformatf("reset_pix_stray: leading packet %0d (%s) has %s = %0d, not %0d", packet, what, name,
+                     leading_status[packet][bit_index], value));
+  endfunction
+
+  // Segment 0 ends with a short configuration packet, which is dropped
+  // during the solve of the frame before, and the reset follows that
+  // frame's heights with the ingest discarding up to the next
+  // configuration. Segments 1 and 2 end with stray pixel beats that wait
+  // unread behind a complete frame, and segment 2 with a configuration
+  // packet behind them.
+  task automatic run_reset_pix_stray();
+    input_beat_t  first_in   [$];
+    output_beat_t first_out  [$];
+    input_beat_t  second_in  [$];
+    output_beat_t second_out [$];
+    input_beat_t  third_in   [$];
+    output_beat_t third_out  [$];
+    input_beat_t  fourth_in  [$];
+    output_beat_t fourth_out [$];
+    packet_t      pixel_packets [$];
+    int           first_leading;
+    int           stray_first;
+    int           behind_first;
+    load_input("reset_pix_stray", 0, first_in);
+    load_output("reset_pix_stray", 0, first_out);
+    load_input("reset_pix_stray", 1, second_in);
+    load_output("reset_pix_stray", 1, second_out);
+    load_input("reset_pix_stray", 2, third_in);
+    load_output("reset_pix_stray", 2, third_out);
+    load_input("reset_pix_stray", 3, fourth_in);
+    load_output("reset_pix_stray", 3, fourth_out);
+    if (error_count > 0)
+      finish_run();
+    if (count_leading_packets(first_out) != 2 || count_leading_packets(second_out) != 5
+        || count_leading_packets(third_out) != 3 || count_leading_packets(fourth_out) != 2) begin
+      fail("reset_pix_stray: case files do not hold the expected frames");
+      finish_run();
+    end
+    find_pixel_packets(second_in, pixel_packets);
+    stray_first = pixel_packets[pixel_packets.size() - 1].first;
+    find_pixel_packets(third_in, pixel_packets);
+    behind_first = pixel_packets[pixel_packets.size() - 1].first;
+    set_idle_limit(largest_roi(first_in));
+    set_idle_limit(largest_roi(second_in));
+    set_idle_limit(largest_roi(third_in));
+    set_idle_limit(largest_roi(fourth_in));
+
+    reset_both(first_out, "reset_pix_stray.0.out", first_in, 0);
+    append_expected(0, "reset_pix_stray.1.out", second_out);
+    append_expected(0, "reset_pix_stray.2.out", third_out);
+    append_expected(0, "reset_pix_stray.3.out", fourth_out);
+    first_leading = leading_packets;
+
+    // The frames before the stray beats wait for their processing
+    solve_waits[first_leading + 6] = 1'b1;
+    solve_waits[first_leading + 9] = 1'b1;
+    fork
+      begin
+        stall_after_height(first_leading + 4, STRAY_HOLD_BEAT, STRAY_HOLD_CYCLES);
+        stall_after_height(first_leading + 7, STRAY_HOLD_BEAT, STRAY_HOLD_CYCLES);
+      end
+    join_none
+
+    // No frame in flight, the short packet's drop already reported
+    wait_driver(1);
+    while (expect_at[0] < first_out.size())
+      @(posedge clk_core);
+    repeat (int'(random_range(20, 200)))
+      @(posedge clk_core);
+    wait_phase(0.0, PIX_PERIOD);
+    reset_pix_alone(int'(random_range(4, 6)), second_in, 1'b0);
+
+    // Stray beats waiting unread
+    wait_stray_stall(stray_first, "reset_pix_stray segment 1");
+    wait_phase(0.0, PIX_PERIOD);
+    reset_pix_alone(int'(random_range(4, 6)), third_in, 1'b0);
+
+    // A configuration packet waiting behind stray beats
+    wait_stray_stall(behind_first, "reset_pix_stray segment 2");
+    wait_phase(0.0, PIX_PERIOD);
+    reset_pix_alone(int'(random_range(4, 6)), fourth_in, 1'b0);
+    wait_for_completion("reset_pix_stray");
+
+    // Status at the port
+    check_status(first_leading + 1, 1, 1'b1, "the frame solved while the short packet was dropped");
+    check_status(first_leading + 2, 1, 1'b0, "the first frame after the reset");
+    check_status(first_leading + 2, 0, 1'b1, "the first frame after the reset");
+    check_status(first_leading + 3, 0, 1'b0, "the second frame after the reset");
+    check_status(first_leading + 6, 1, 1'b0, "the frame ahead of the stray beats");
+    check_status(first_leading + 7, 0, 1'b0, "the first frame after the reset over stray beats");
+    check_status(first_leading + 9, 1, 1'b1, "the frame ahead of the waiting configuration");
+    check_status(first_leading + 10, 1, 1'b0, "the first frame after the reset over a configuration");
+    check_status(first_leading + 10, 0, 1'b1, "the first frame after the reset over a configuration");
+    check_status(first_leading + 11, 0, 1'b0, "the second frame after the reset over a configuration");
+  endtask
+
+  // ---------------------------------------------------------------
   // Figures
   // ---------------------------------------------------------------
 
@@ -1312,7 +1473,10 @@ module rpu_tb;
       end
       "reset_core": run_reset_core();
       "reset_pix": run_reset_pix();
-      "reset_pix_queued": run_reset_pix_queued();
+      "reset_pix_queued": begin
+        run_reset_pix_queued();
+        run_reset_pix_stray();
+      end
       "malformed", "small", "origin", "edges", "projective", "flat", "dropped": begin
         input_gaps = 1'b1;
         run_case(test_name);
