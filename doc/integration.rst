@@ -181,9 +181,9 @@ Clock                     SS          TT          FF
 asserted at once inside the block and released through a two-stage
 synchronizer of its own clock, and a second synchronizer of the other
 clock empties the other side of the input FIFO. The SoC therefore needs
-no reset synchronizer of its own. Behind its clk_core synchronizer the
-pixel reset passes one more clk_core register, and the core logic takes
-it only from that register. ``rst_core_n`` must be held low for at least
+no reset synchronizer of its own. Behind its clk_core reset synchronizer
+the pixel reset passes a two-flop synchronizer of clk_core, and the core
+logic takes it only from there. ``rst_core_n`` must be held low for at least
 4 clk_core cycles and 3 clk_pix cycles, and ``rst_pix_n`` for at least
 4 clk_pix cycles, with those clocks running. Both clocks must run while
 either reset is released.

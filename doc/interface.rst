@@ -269,28 +269,30 @@ running. Both clocks must run while either reset is released.
 4.1 Pixel reset alone
 ---------------------
 
-A frame is in flight when, by the first clk_core edge after ``rst_pix_n``
-falls, the ingest has read the first beat of its configuration packet and
-not yet its last pixel beat, or when its first configuration beat
-(``s_axis_tuser`` high) has crossed and waits unread in the input FIFO,
-also behind stray pixel beats. Stray pixel beats (``s_axis_tuser`` low)
-that wait unread are not a frame, and a frame whose drop is already
-decided, with its pixel packet being discarded, is not dropped again. A
-beat has crossed from the second clk_core edge after the clk_pix edge that
-accepted it. A first configuration beat that has not crossed by the last
-clk_core edge before the fall is emptied with the FIFO, and no bit reports
-its frame. The table below gives the outcome of a pixel reset alone.
+The pixel reset reaches the core domain through two synchronizers of
+clk_core in series, so the core can still read a beat on each of the
+first two clk_core edges after ``rst_pix_n`` falls, and reads none from
+the third. A pixel reset does not move the FIFO's write pointer. Every
+beat accepted before the fall still crosses, and the read side discards
+it. A frame is in flight when, by the second clk_core edge after the
+fall, the ingest has read the first beat of its configuration packet and
+not yet its last pixel beat, or when a beat with ``s_axis_tuser`` high
+that the ingest has not read was accepted before the fall, also behind
+stray pixel beats. Stray pixel beats (``s_axis_tuser`` low) are not a
+frame, and a frame whose drop is already decided, with its pixel packet
+being discarded, is not dropped again. One pixel reset reports one drop.
+The table below gives the outcome of a pixel reset alone.
 
 ==================================  ================================================================
 When                                Outcome
 ==================================  ================================================================
 ``rst_pix_n`` falls                 ``s_axis_tready`` falls at once, no beat is accepted from then on
-First clk_core edge after the fall  The core can still read one beat
-While low                           The FIFO's write side is empty, and from the second clk_core edge after the fall the ingest reads nothing and the FIFO's read side is empty
+First two clk_core edges            The core can still read one beat on each
+While low                           From the third clk_core edge after the fall the ingest reads nothing, and the read side discards every beat accepted before the fall
 A frame in flight                   The frame is dropped, the ``dropped`` bit is set, and the next complete frame has no template
 No frame in flight                  Nothing is dropped, no status bit is set, and the next complete frame is solved against the last complete frame
-Last beat read by the first edge    The frame's processing and output continue unchanged, and ``output_stall`` is kept
-``rst_pix_n`` rises                 ``s_axis_tready`` rises on the third rising clk_pix edge after the release, or later while the FIFO is full, and the FIFO's read side restarts at the third clk_core edge after the release
+Last beat read by the second edge   The frame's processing and output continue unchanged, and ``output_stall`` is kept
+``rst_pix_n`` rises                 ``s_axis_tready`` rises on the third rising clk_pix edge after the release, and the ingest reads again from the fifth clk_core edge after the release
 First beat after release            Accepted on the first edge at which ``s_axis_tready`` is high, and parsed by rule 2.4
 ==================================  ================================================================
 

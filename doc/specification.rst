@@ -403,11 +403,16 @@ synchronized reset, so gated flops see the reset. ``s_axis_tready`` and
 from each reset port behind them. A reset of either domain empties the
 input FIFO on both sides through synchronized copies of the other
 domain's reset. The pixel reset's copy in the core domain
-(``u_reset_copy_core``) feeds one more clk_core register (``pix_reset``
-in ``rpu.sv``), which has no reset of its own and loads in every cycle.
-The ingest and the FIFO's read side take the pixel reset from that
-register alone, so every core register sees it on a clk_core edge and
-never as an asynchronous edge.
+(``u_reset_copy_core``) feeds a two-flop synchronizer of clk_core
+(``u_pix_reset_sync``), and the ingest and the FIFO's read side take the
+pixel reset from its output alone, so no core register but the
+synchronizer's first flop samples the copy's asynchronous assertion. A
+pixel reset leaves the FIFO's write pointer as it is. While it lasts the
+read pointer follows the synchronized write pointer, so every beat
+accepted before the reset is discarded as it crosses, and the ingest
+sees each such beat with ``s_axis_tuser`` high (``config_waiting``) and
+counts its frame as in flight. The ingest reports one drop for each pixel
+reset.
 
 The functional crossings are the FIFO pointers (Gray code, two-flop
 ``rpu_sync``), the FIFO words (read only behind the synchronized write

@@ -42,6 +42,7 @@ module rpu
   logic core_rst_pix_n;
   logic pix_rst_core_n;
   logic rst;
+  logic pix_reset_copy;
   logic pix_reset;
 
   // Input FIFO
@@ -224,14 +225,17 @@ module rpu
     .rst_n_out (pix_rst_core_n)
   );
 
-  assign rst = !core_rst_n;
+  assign rst           = !core_rst_n;
+  assign pix_reset_copy = !pix_rst_core_n;
 
   // The core domain keeps running through a pixel reset, so its users
-  // take the reset from a clk_core register and never from the copy's
-  // asynchronous assertion.
-  always_ff @(posedge clk_core) begin
-    pix_reset <= !pix_rst_core_n;
-  end
+  // take that reset as data, synchronized to clk_core, and never from
+  // the copy's asynchronous assertion.
+  rpu_sync u_pix_reset_sync (
+    .clk (clk_core),
+    .d   (pix_reset_copy),
+    .q   (pix_reset)
+  );
 
   // ---------------------------------------------------------------
   // Input FIFO

@@ -197,23 +197,25 @@ module rpu_ingest
     end
   end
 
-  // A pixel reset drops the frame that the ingest has begun, or whose
-  // first configuration beat waits unread, also behind stray pixel beats.
-  // The reset empties the FIFO's read side in the cycle it arrives, so
-  // the waiting beat is taken from the cycle before. A frame already
-  // dropped (SKIP_PIXELS) has been reported.
-  logic config_held;
+  // A pixel reset drops the frame that the ingest has begun, or a frame
+  // whose first configuration beat waits unread, also behind stray pixel
+  // beats. Beats accepted before the reset keep crossing while it lasts,
+  // so the check stays open until the release and reports one drop. A
+  // frame already dropped (SKIP_PIXELS) has been reported.
+  logic reset_drop;
+  logic reset_dropped;
+
+  assign in_flight  = state == CONFIG || state == CONFIG_LONG || state == PIXEL_WAIT ||
+                      state == PIXELS || state == SKIP_DROP || fifo_config;
+  assign reset_drop = pix_reset && in_flight && !reset_dropped;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      config_held <= 1'b0;
-    end else begin
-      config_held <= fifo_config;
+    if (rst || !pix_reset) begin
+      reset_dropped <= 1'b0;
+    end else if (reset_drop) begin
+      reset_dropped <= 1'b1;
     end
   end
-
-  assign in_flight = state == CONFIG || state == CONFIG_LONG || state == PIXEL_WAIT ||
-                     state == PIXELS || state == SKIP_DROP || config_held;
 
   always_ff @(posedge clk) begin
     if (rst || pix_reset) begin
@@ -227,7 +229,7 @@ module rpu_ingest
     if (rst) begin
       frame_dropped <= 1'b0;
     end else begin
-      frame_dropped <= drop_now || (pix_reset && in_flight);
+      frame_dropped <= drop_now || reset_drop;
     end
   end
 
@@ -342,7 +344,7 @@ module rpu_ingest
     end else if (frame_complete) begin
       prev_valid      <= 1'b1;
       cfg_no_template <= !prev_valid || !template_match;
-    end else if (drop_now || (pix_reset && in_flight)) begin
+    end else if (drop_now || reset_drop) begin
       prev_valid      <= 1'b0;
     end
   end

@@ -49,8 +49,9 @@ module rpu_input_fifo
   logic [PTR_W-1:0] write_bin;
   logic [PTR_W-1:0] write_bin_next;
 
-  // Either domain's reset empties the write side
-  assign write_rst = !pix_rst_n || !core_rst_pix_n;
+  // Only a core reset moves the write pointer. Beats accepted before a
+  // pixel reset still cross, and the read side discards them.
+  assign write_rst = !core_rst_pix_n;
 
   // The beat is written at the edge that accepts it, so the pointer
   // starts its crossing at once
@@ -97,7 +98,7 @@ module rpu_input_fifo
   end
 
   assign used_next  = write_bin_next - read_bin_pix;
-  assign ready_next = !write_rst && used_next != PTR_W'(DEPTH);
+  assign ready_next = pix_rst_n && !write_rst && used_next != PTR_W'(DEPTH);
 
   // Non-scan flop cleared at once by either reset port
   assign ready_clear_n = rst_pix_n && rst_core_n;
@@ -118,8 +119,9 @@ module rpu_input_fifo
   logic [PTR_W-1:0] read_bin;
   logic [PTR_W-1:0] read_bin_next;
   logic [PTR_W-1:0] write_gray_core;
+  logic [PTR_W-1:0] write_bin_core;
 
-  assign read_rst = !core_rst_n || pix_reset;
+  assign read_rst = !core_rst_n;
 
   rpu_sync #(.WIDTH(PTR_W)) u_write_ptr_sync (
     .clk (clk_core),
@@ -127,11 +129,21 @@ module rpu_input_fifo
     .q   (write_gray_core)
   );
 
+  always_comb begin
+    write_bin_core[PTR_W-1] = write_gray_core[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--) begin
+      write_bin_core[i] = write_bin_core[i+1] ^ write_gray_core[i];
+    end
+  end
+
   // Words pass only behind the synchronized write pointer. The gate on
-  // the word keeps every path out of the array qualified by it.
-  assign out_valid                      = !read_rst && read_gray != write_gray_core;
+  // the word keeps every path out of the array qualified by it. During a
+  // pixel reset nothing is read, and the read pointer follows the write
+  // pointer, so every word accepted before the reset is discarded as it
+  // crosses.
+  assign out_valid                      = !read_rst && !pix_reset && read_gray != write_gray_core;
   assign {out_user, out_last, out_data} = out_valid ? mem[read_bin[PTR_W-2:0]] : '0;
-  assign read_bin_next                  = read_bin + PTR_W'(read && out_valid);
+  assign read_bin_next                  = pix_reset ? write_bin_core : read_bin + PTR_W'(read && out_valid);
 
   always_ff @(posedge clk_core) begin
     if (read_rst) begin
@@ -147,21 +159,14 @@ module rpu_input_fifo
   // Core side: configuration beat waiting
   // ---------------------------------------------------------------
 
-  logic [PTR_W-1:0] write_bin_core;
   logic [PTR_W-1:0] used_core;
   logic [DEPTH-1:0] user_waiting;
 
-  always_comb begin
-    write_bin_core[PTR_W-1] = write_gray_core[PTR_W-1];
-    for (int i = PTR_W - 2; i >= 0; i--) begin
-      write_bin_core[i] = write_bin_core[i+1] ^ write_gray_core[i];
-    end
-  end
-
   assign used_core = write_bin_core - read_bin;
 
-  // Any unread word with tuser set, also behind pixel beats. Each word
-  // is qualified by the synchronized write pointer, as on the read port.
+  // Any unread word with tuser set, also behind pixel beats, and during a
+  // pixel reset each word as it crosses. Each word is qualified by the
+  // synchronized write pointer, as on the read port.
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       user_waiting[slot] = mem[slot][S_BEAT_W-1] &&
