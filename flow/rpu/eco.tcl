@@ -17,7 +17,11 @@ foreach name $rules(padded_masters) {
 # Open the routed design for edits
 # ---------------------------------------------------------------
 set before {}
-foreach inst [$db_block getInsts] { dict set before [$inst getName] [$inst getPlacementStatus] }
+set masters {}
+foreach inst [$db_block getInsts] {
+    dict set before [$inst getName] [$inst getPlacementStatus]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 foreach {layer adjustment} $block(layer_adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -43,8 +47,12 @@ repair_timing -hold -hold_margin $block(hold_margin)
 # ---------------------------------------------------------------
 # Legalize the new and resized cells alone
 # ---------------------------------------------------------------
+# A resized cell keeps its name but not its width, so it is legalized
+# with the new cells: locked, a wider cell can lose its padding.
 foreach inst [$db_block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} { continue }
+    if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
     }
 }
