@@ -333,8 +333,8 @@ whose clock, SE, SI and QN are in their domain's tree and scan chain.
 
 A metal-only change may change the wiring and vias on every metal and
 via layer. Every cell keeps its place, filler included, and no cell is
-added, removed or resized, so the base layers stay those of release 1.3.
-The following still bind after the change:
+added, removed or resized, so the base layers stay those of the base
+design. The following still bind after the change:
 
 - no block wire on the reserved M6 and M7 tracks (every fifth track from
   the die origin);
@@ -369,42 +369,35 @@ The changed RTL is synthesized, and the changed final netlist is proved
 equal to that synthesis and compared with the changed RTL by the sign-off
 command's equivalence and RTL checks. The change gets a sign-off
 configuration of its own with the same limits, its own targets and a
-``[frozen]`` table whose start is release 1.3's final DEF of the same
-design, keeping the base layers, the pins, the outline and every layer
+``[frozen]`` table whose start is the final DEF of the changed design's
+own base, keeping the base layers, the pins, the outline and every layer
 that the change leaves untouched, with no cell added, removed, resized or
 moved. The ECO script lists the spare pins that it put on functional
 nets, and the spare check (``make check-spares``) holds those pins to
 their listed nets and every other spare to the rules of section 7.1. The
 spare table is written again with the used spares marked.
 
-7.5 Change eco1 (release 1.4)
------------------------------
+7.5 Change eco1
+---------------
 
-Release 1.4 hands over ``rpu-eco1`` and ``rpu-1150-eco1``, the two designs
-after the first metal-only change. Beat 0 of the leading packet carries
-``output_stall`` in bit 5 (interface specification, section 3.1), set by
-a stall on any output beat and sent with the next leading packet. The base
-designs send 0 in that bit. A detector that holds ``m_axis_tready`` high
-sees the same stream from all four designs.
+``rpu-eco1`` and ``rpu-1150-eco1`` are ``rpu`` and ``rpu-1150`` with the
+first change. Beat 0 of the leading packet carries ``output_stall`` in
+bit 5 (interface specification, section 3.1), set by a stall on any
+output beat and sent with the next leading packet. The base designs send
+0 in that bit. A detector that holds ``m_axis_tready`` high sees the same
+stream from all four designs.
 
-The change redraws M1 to M4 and the vias V1 to V3 only. The table below
-gives what it uses in each design. The spares are marked in
-``doc/spares_rpu-eco1.rst`` and ``doc/spares_rpu-1150-eco1.rst``.
+Each changed design is laid out afresh from the patched sources, with
+its base's constraints and flow (specification, section 12), so the
+method of sections 7.2 to 7.4 does not apply to it. The ``output_stall``
+register is a scan flop that the flow places and stitches like every
+other scan flop. The change uses no spare cell, and every spare island is
+complete. ``doc/spares_rpu-eco1.rst`` and ``doc/spares_rpu-1150-eco1.rst``
+list the spares of each design, all of them unused.
 
-=================  ======================  ======================
-Item               ``rpu-eco1``            ``rpu-1150-eco1``
-=================  ======================  ======================
-Spares used        5 in island g82         4 in g83, 1 in g82
-Nets rerouted      16                      17
-Masks redrawn      M1 to M4, V1 to V3      M1 to M4, V1 to V3
-Cells changed      none                    none
-LEF abstract       release 1.1's           release 1.1's
-=================  ======================  ======================
-
-``m_axis_tready`` gains one gate input in each changed design, on a
-branch behind the port's input buffer, and the port keeps its 470 ps
-budget. The run records give every ``m_axis_tready`` path of the changed
-designs beside their base's.
+``m_axis_tready`` also reaches the ``output_stall`` register in each
+changed design (interface specification, section 1), and the port keeps
+its 470 ps budget.
 
 8 B0 stepping (release 1.5)
 ===========================

@@ -47,8 +47,9 @@ straight to a register, and every output port comes straight from a
 register. ``m_axis_tready`` drives the load enable of the output registers
 through one gate, because an AXI4-Stream beat must advance in the cycle of
 its handshake. In ``rpu-eco1`` and ``rpu-1150-eco1`` it also reaches the
-``output_stall`` register (section 3.1) through three gates. In functional
-operation ``scan_en`` and ``scan_mode`` are held low.
+``output_stall`` register (section 3.1) through that register's
+next-state logic. In functional operation ``scan_en`` and ``scan_mode``
+are held low.
 
 2 Input stream
 ==============
@@ -217,8 +218,8 @@ Bit                 Set                                                Cleared
 ==================  =================================================  ==================================================
 
 The designs ``rpu`` and ``rpu-1150`` send bit 5 as 0. ``output_stall``
-belongs to ``rpu-eco1`` and ``rpu-1150-eco1``, the same designs after a
-metal-only change. With ``m_axis_tready`` held high it stays 0 and the
+belongs to ``rpu-eco1`` and ``rpu-1150-eco1``, the same designs with the
+first change. With ``m_axis_tready`` held high it stays 0 and the
 output stream of all four designs is the same. A stall in the cycle in
 which beat 0 enters the output FIFO counts for the next leading packet. A
 core reset clears the bit and a pixel reset keeps it.
@@ -280,8 +281,8 @@ not yet its last pixel beat, or when a beat with ``s_axis_tuser`` high
 that the ingest has not read was accepted before the fall, also behind
 stray pixel beats. Stray pixel beats (``s_axis_tuser`` low) are not a
 frame, and a frame whose drop is already decided, with its pixel packet
-being discarded, is not dropped again. One pixel reset reports one drop.
-The table below gives the outcome of a pixel reset alone.
+being discarded, is not dropped again. A pixel reset reports at most one
+drop. The table below gives the outcome of a pixel reset alone.
 
 ==================================  ================================================================
 When                                Outcome

@@ -45,14 +45,29 @@ It has no notion of time. The output is the ordered list of beats, the
 latency are left to the testbench. LANES changes no result, because every
 sum is exact and its order does not matter.
 
-Resets are events placed between input beats. A core reset returns the
-model to its state after power-up. A pixel reset carries a flag that tells
-whether the ingest had already read the last beat fed to the model. A
-pixel reset drops the frame in flight (a configuration packet being
-parsed, a frame waiting for its pixels, or a pixel packet not yet read to
-its last beat), sets ``dropped`` and clears the template, and in every
-case returns the ingest to the state in which it discards beats until one
-has ``tuser`` high.
+Resets are events placed between input beats, and every beat fed to the
+model before a pixel reset counts as accepted before it. A core reset
+returns the model to its state after power-up. A pixel reset carries a
+flag that tells whether the ingest read the last beat fed before the
+reset reached it. The flag matters only when that beat ends a complete
+frame: with the flag set the frame is processed and sent, and otherwise
+it is dropped. Apart from that case, a pixel reset drops the frame in
+flight by the rule of interface specification section 4.1: a frame whose
+configuration packet has begun and whose pixel packet has not ended,
+also when its configuration packet starts behind stray pixel beats.
+Stray pixel beats (``tuser`` low outside a frame) are not a frame, and a
+frame whose drop is already decided, such as one with a malformed
+configuration packet, is not dropped again. A drop sets ``dropped`` and
+clears the template. A pixel reset with no frame in flight changes
+nothing but the ingest's state. Every pixel reset returns the ingest to
+the state in which it discards beats until one has ``tuser`` high.
+
+A frame with a template is solved for eight passes before its leading
+packet is sent, and the next frame's pixels wait for its final pass. The
+model therefore reports a drop that is decided while such a frame is
+being solved, that is, before the ingest reads a pixel beat that it
+writes for a later frame, in that frame's leading packet. Any other drop
+is reported in the leading packet of the next frame that completes.
 
 The model raises an error when a word of section 3 leaves its stated width
 (``Nxq`` and ``Nyq`` 24 bits for every pixel, ``xr`` to ``yp`` 16 bits for

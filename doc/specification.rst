@@ -411,8 +411,8 @@ pixel reset leaves the FIFO's write pointer as it is. While it lasts the
 read pointer follows the synchronized write pointer, so every beat
 accepted before the reset is discarded as it crosses, and the ingest
 sees each such beat with ``s_axis_tuser`` high (``config_waiting``) and
-counts its frame as in flight. The ingest reports one drop for each pixel
-reset.
+counts its frame as in flight. The ingest reports at most one drop for
+each pixel reset.
 
 The functional crossings are the FIFO pointers (Gray code, two-flop
 ``rpu_sync``), the FIFO words (read only behind the synchronized write
@@ -675,9 +675,12 @@ processes three full-size frames, prints ``FIGURE frame_latency_cycles``
 and ``FIGURE pixel_interval_cycles``, and gives the activity for power.
 The other runs cover backpressure, each reset alone, malformed packets,
 the smallest ROI and a partial-word width, size and origin changes, edge
-crossings, strong projective warps, a flat image, dropped frames and a
-pixel reset while a complete frame waits in the input FIFO
-(design_review.rst names the run for each review finding).
+crossings, strong projective warps, a flat image, dropped frames, a
+pixel reset while a complete frame waits in the input FIFO, and pixel
+resets with no frame in flight and with a configuration packet waiting
+behind stray pixel beats (run ``reset_pix_queued``, case
+``reset_pix_stray``). The design review table names the run for each
+review finding.
 
 The sign-off command checks the bench on RTL and netlists, coverage,
 mutants, equivalence, crossings, timing in both modes at the slow and fast
@@ -689,9 +692,9 @@ SLVT share, cell count and the latency identity), the pins against the
 pin list, and the spare cells of section 11: every island holds its mix,
 every spare input is tied in its island or on its allowed live net, no
 spare output drives a functional net, and every standard cell lies within
-40 um of an island (``make check-spares``). After a metal-only change
+40 um of an island (``make check-spares``). For a metal-only change
 the spare check takes the change's list of spare pins on functional nets
-(section 12.3) and holds every other spare pin to these rules.
+(``SPARE_USED``) and holds every other spare pin to these rules.
 
 10 Speed grade
 ==============
@@ -813,18 +816,18 @@ may not be touched, and the spare check of section 9 holds their kind.
 Spares are real instances: they count in the rule report, the SLVT share,
 the cell and utilization figures and the workload power.
 
+12 Change eco1
+==============
 
-12 Metal-only change eco1
-=========================
-
-Release 1.4 adds the ``output_stall`` bit of interface specification
-section 3.1 to both designs by a change in metal and via layers alone, on
-the base layers of release 1.3. The changed designs are ``rpu-eco1`` (from
-``rpu``, 943 ps) and ``rpu-1150-eco1`` (from ``rpu-1150``, 870 ps). Every
-target of this specification holds for them unchanged. The base designs
-stay as they are: their RTL, bench, vectors, model, constraints, flow and
-sign-off configurations are release 1.3's, and ``make`` rebuilds their
-final layouts bit for bit.
+The changed designs ``rpu-eco1`` (from ``rpu``, 943 ps) and
+``rpu-1150-eco1`` (from ``rpu-1150``, 870 ps) add the ``output_stall``
+bit of interface specification section 3.1 to their bases. Each is laid
+out afresh from the patched copy of the sources (section 12.3), with its
+base's constraints and the same flow as its base (``flow/lib`` and
+``flow/rpu``). Every target of this specification holds for them
+unchanged. The bases are built from the sources without the patches and
+send bit 5 as 0. The change uses no spare cell, so every spare island of
+section 11 is complete in the changed designs, as in the other four.
 
 12.1 Logic
 ----------
@@ -841,72 +844,40 @@ The RTL register is clocked by ``clk_core`` ahead of the egress's clock
 gate. Its set needs ``m_axis_tvalid`` and its load needs a leading packet
 in progress, and both lie inside the gate's enable, so the register holds
 its value whenever the gate is closed, as the gated registers around it
-do. In the layout it is a spare scan flop on an ungated clk_core leaf,
-which keeps its clock, scan enable, scan input and its output to the next
-scan input, so the chains and the scan check are unchanged.
+do. In the layout it is a scan flop on the same clock as the RTL
+register, placed by the flow and stitched into a clk_core chain like
+every other scan flop.
 
-12.2 Spares and connections
----------------------------
+12.2 Metal-only version
+-----------------------
 
-The change uses spares of the islands beside the egress, and taps base
-nets that are routed on M1 to M4 alone. The table below gives the spares
-of each design. Both netlists are release 1.3's, in which synthesis named
-nets differently, so each design has its own connection list
-(``flow/rpu/eco1_rpu.tcl``, ``flow/rpu/eco1_rpu-1150.tcl``).
+Release 1.4 made the same change in metal alone on release 1.3's base
+layers. Its files are kept in the tree outside the build and CI: the
+connection lists ``flow/rpu/eco1_rpu.tcl`` and
+``flow/rpu/eco1_rpu-1150.tcl``, the ECO script ``flow/rpu/eco1.tcl``,
+``scripts/mask_layers.py``, ``scripts/eco_picture.tcl``, and the list of
+spare pins on functional nets that the ECO script writes and that the
+spare check and the spare table accept through ``SPARE_USED``. They run
+at commit 2a172e5, on the bases of that commit.
 
-=============  ============================  ============================
-Function       ``rpu-eco1``                  ``rpu-1150-eco1``
-=============  ============================  ============================
-Register       ``spare_g82_0_sdfhx1``        ``spare_g83_0_sdfhx1``
-Next state     AO32x1 and OR2x2 (g82)        AO32x1 and NOR2x1 (g83)
-Register true  INVx1 (g82)                   INVx1 (g83)
-FIFO bit 5     OA21x2 (g82), inverted data   AO21x1 (g82), true data
-=============  ============================  ============================
-
-``rpu`` stores the FIFO's bit 5 inverted, so its change enters as an AND
-term on the inverted data, and ``rpu-1150`` stores it true and takes an
-OR term. In ``rpu-eco1`` the OR2 rebuilds the released core reset from
-the two enable terms of the sequence counter, because every reset net
-near the egress has wires above M4, and the stall term is taken from a
-hold-buffered copy of the output registers' load term. In
-``rpu-1150-eco1`` the NOR2 forms the stall term from ``m_axis_tvalid`` and
-a hold-buffered branch of ``m_axis_tready``, off the branch that holds the
-east port's worst path. Each changed design uses
-five spares, and no cell is added, removed, resized or moved.
-
-12.3 Routing and masks
-----------------------
-
-The ECO script (``flow/rpu/eco1.tcl``) checks the driver of every tapped
-net, moves the listed spare pins from their ties onto their nets, clears
-do-not-touch on those spares and tie nets alone, and reroutes the nets
-whose pins changed on M2 to M4, with M1 for pin access. The router
-reroutes neighbours only to clear its own violations. The change redraws
-M1 to M4 and V1 to V3. V4 to M9, the cells, their places and the fill,
-the pins, the outline and the supply wiring keep the base's shapes, so
-the reserved M6 and M7 tracks, the clock-trunk rule and the LEF abstract
-are unchanged. The script writes the list of spare pins that it put on
-functional nets, which the spare check of section 9 accepts on those nets
-alone.
-
-12.4 Verification
+12.3 Verification
 -----------------
 
 The change's RTL, bench, stall vectors and model change are patches in
-``eco/`` that ``make`` applies to a copy of the sources (``make eco-src``).
-The patched bench predicts bit 5 of every leading packet from the
-handshake that it drove and saw, within the bounds of interface
-specification section 3.3, and compares the vectors with that bit masked.
-The directed cases lie in the existing runs: a stall on leading beats
-alone and a stall in beat 0's FIFO cycle in ``stalls``, a core reset
-between frames in ``reset_core``, a pixel reset in ``reset_pix``, and bit
-5 at 0 throughout the runs with ready held high. Six faults of the new
-register each fail the patched bench. The sign-off configuration of the
-changed designs (``signoff/rpu-eco1.toml``) takes the patched synthesis
-for equivalence and the patched RTL for the RTL comparison, and compares
-the final layout with the base's final DEF, with the base layers, pins,
-outline and every layer from V4 up kept and no cell added, removed,
-resized or moved.
+``eco/`` that ``make`` applies to a copy of the sources (``make
+eco-src``): ``eco1_rtl.patch`` on the RTL and ``eco1_bench.patch`` on the
+bench, the vectors and the model. The patched bench predicts bit 5 of
+every leading packet from the handshake that it drove and saw, within the
+bounds of interface specification section 3.3, and compares the vectors
+with that bit masked. The directed cases lie in the existing runs: a
+stall on leading beats alone and a stall in beat 0's FIFO cycle in
+``stalls``, a core reset between frames in ``reset_core``, a pixel reset
+in ``reset_pix``, and bit 5 at 0 throughout the runs with ready held
+high. Six faults of the new register each fail the patched bench. The
+sign-off configuration of the changed designs (``signoff/rpu-eco1.toml``)
+takes the patched synthesis for equivalence and the patched RTL for the
+RTL comparison, and keeps the six faults. It has no frozen-base table and
+no cell-change goals.
 
 13 B0 stepping
 ==============

@@ -2,7 +2,7 @@ diff --git a/rtl/rpu_egress.sv b/rtl/rpu_egress.sv
 index dc84fdc..22e3dee 100644
 --- a/rtl/rpu_egress.sv
 +++ b/rtl/rpu_egress.sv
-@@ -196,12 +196,36 @@ module rpu_egress
+@@ -196,12 +196,35 @@ module rpu_egress
      end
    end
  
@@ -18,8 +18,7 @@ index dc84fdc..22e3dee 100644
 +  assign lead_first = lead_push && lead_beat == 3'd0;
 +
 +  // Clocked ahead of the gate: both terms are low whenever the gate is
-+  // closed, and the register must match a spare flop on an ungated leaf.
-+  // A stall in the cycle of beat 0 counts for the next packet.
++  // closed. A stall in the cycle of beat 0 counts for the next packet.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      output_stall <= 1'b0;

@@ -9,4 +9,4 @@
 +  assign lead_first = lead_push;
  
    // Clocked ahead of the gate: both terms are low whenever the gate is
-   // closed, and the register must match a spare flop on an ungated leaf.
+   // closed. A stall in the cycle of beat 0 counts for the next packet.

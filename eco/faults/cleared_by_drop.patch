@@ -1,9 +1,9 @@
 # deliberate test bug: a dropped frame clears output_stall, as a pixel reset that drops a frame would
 --- a/build/eco1/src/rtl/rpu_egress.sv
 +++ b/build/eco1/src/rtl/rpu_egress.sv
-@@ -211,7 +211,7 @@
-   // closed, and the register must match a spare flop on an ungated leaf.
-   // A stall in the cycle of beat 0 counts for the next packet.
+@@ -210,7 +210,7 @@
+   // Clocked ahead of the gate: both terms are low whenever the gate is
+   // closed. A stall in the cycle of beat 0 counts for the next packet.
    always_ff @(posedge clk) begin
 -    if (rst) begin
 +    if (rst || frame_dropped) begin

@@ -1,7 +1,7 @@
 # deliberate test bug: beat 0 entering the output FIFO no longer clears output_stall
 --- a/build/eco1/src/rtl/rpu_egress.sv
 +++ b/build/eco1/src/rtl/rpu_egress.sv
-@@ -214,7 +214,7 @@
+@@ -213,7 +213,7 @@
      if (rst) begin
        output_stall <= 1'b0;
      end else if (lead_first) begin

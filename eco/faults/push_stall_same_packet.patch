@@ -1,7 +1,7 @@
 # deliberate test bug: a stall in the cycle that beat 0 enters the output FIFO counts for that packet
 --- a/build/eco1/src/rtl/rpu_egress.sv
 +++ b/build/eco1/src/rtl/rpu_egress.sv
-@@ -214,7 +214,7 @@
+@@ -213,7 +213,7 @@
      if (rst) begin
        output_stall <= 1'b0;
      end else if (lead_first) begin
@@ -10,7 +10,7 @@
      end else if (stall_seen) begin
        output_stall <= 1'b1;
      end
-@@ -225,7 +225,7 @@
+@@ -224,7 +224,7 @@
  
    always_comb begin
      if (lead_beat == 3'd0) begin

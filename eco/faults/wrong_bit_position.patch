@@ -1,7 +1,7 @@
 # deliberate test bug: output_stall is sent in bit 6 of beat 0 instead of bit 5
 --- a/build/eco1/src/rtl/rpu_egress.sv
 +++ b/build/eco1/src/rtl/rpu_egress.sv
-@@ -225,7 +225,7 @@
+@@ -224,7 +224,7 @@
  
    always_comb begin
      if (lead_beat == 3'd0) begin
