@@ -56,7 +56,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      return [sum((frame_beats(frame) for frame in frames), [])], []
  
  
-@@ -252,7 +255,7 @@
+@@ -259,7 +262,7 @@
  
  CASES = {
      "workload":         (case_workload, "Three 256 x 64 road frames with two obstacles"),
@@ -65,7 +65,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
      "reset_pix":        (case_reset_pix, "Pixel reset inside the third frame's pixel packet"),
      "reset_pix_late":   (case_reset_pix_late, "Pixel reset after the third frame's last pixel beat was read"),
      "reset_pix_queued": (case_reset_pix_queued, "Pixel reset while a complete frame and the next one's beats wait"),
-@@ -338,8 +341,10 @@
+@@ -345,8 +348,10 @@
  ``tdata``) and ends with the line ``FFFFFFFFF``. ``NAME.SEG.out.hex``
  holds one expected output beat per line as 17 hex digits (bit 65
  ``tuser``, bit 64 ``tlast``, bits 63:0 ``tdata``) and ends with
@@ -478,7 +478,7 @@ diff -ruN a/tb/rpu_tb.sv b/tb/rpu_tb.sv
    // Input driver
    // ---------------------------------------------------------------
  
-@@ -865,6 +1151,7 @@
+@@ -867,6 +1153,7 @@
      real release_time;
      rst_pix_n = 1'b0;
      assert_time = $realtime;
@@ -486,7 +486,7 @@ diff -ruN a/tb/rpu_tb.sv b/tb/rpu_tb.sv
      $display("%0.3f ns rst_pix_n low for %0d clk_pix cycles, %0d input beats and %0d output beats so far",
               $realtime, width, drive_index, output_beats);
      input_packet_start = 1'b1;
-@@ -947,6 +1234,7 @@
+@@ -949,6 +1236,7 @@
      int           placement;
      int           width;
      int           beat;
@@ -494,7 +494,7 @@ diff -ruN a/tb/rpu_tb.sv b/tb/rpu_tb.sv
      load_input("reset_core", 0, before_in);
      load_output("reset_core", 0, before_out);
      load_input("reset_core", 1, after_in);
-@@ -975,6 +1263,13 @@
+@@ -977,6 +1265,13 @@
        end
        first_leading = leading_packets;
        width = (placement == 0) ? 4 : int'(random_range(4, 12));
@@ -508,7 +508,7 @@ diff -ruN a/tb/rpu_tb.sv b/tb/rpu_tb.sv
        case (placement)
          0: begin
            beat = int'(random_range(1, 200));
-@@ -1038,6 +1333,7 @@
+@@ -1040,6 +1335,7 @@
      int           placement;
      int           width;
      int           beat;
@@ -516,7 +516,7 @@ diff -ruN a/tb/rpu_tb.sv b/tb/rpu_tb.sv
      real          offset;
      load_input("reset_pix", 0, early_in);
      load_output("reset_pix", 0, early_out);
-@@ -1083,6 +1379,12 @@
+@@ -1085,6 +1381,12 @@
          reset_both(late_out, "reset_pix_late.0.out", late_in, placement == 1 ? 1 : 0);
        clear_expected();
        width = (placement == 1) ? 4 : int'(random_range(4, 10));
@@ -529,7 +529,7 @@ diff -ruN a/tb/rpu_tb.sv b/tb/rpu_tb.sv
        case (placement)
          0: begin
            // The last beat is presented by hand, and rst_pix_n falls
-@@ -1312,7 +1614,7 @@
+@@ -1314,7 +1616,7 @@
  
    function automatic void check_status(int packet, int bit_index, bit value, string what);
      string name;
@@ -538,21 +538,21 @@ diff -ruN a/tb/rpu_tb.sv b/tb/rpu_tb.sv
      if (packet >= leading_status.size())
        fail($sformatf("reset_pix_stray: leading packet %0d (%s) missing", packet, what));
      else if (leading_status[packet][bit_index] != value)
-@@ -1410,6 +1712,13 @@
-     check_status(first_leading + 10, 1, 1'b0, "the first frame after the reset over a configuration");
-     check_status(first_leading + 10, 0, 1'b1, "the first frame after the reset over a configuration");
-     check_status(first_leading + 11, 0, 1'b0, "the second frame after the reset over a configuration");
+@@ -1473,6 +1775,13 @@
+     check_status(first_leading + 14, 1, 1'b0, "the first frame after the reset over a beat 100 to 200 ps old");
+     check_status(first_leading + 14, 0, 1'b1, "the first frame after the reset over a beat 100 to 200 ps old");
+     check_status(first_leading + 15, 0, 1'b0, "the second frame after the reset over a beat 100 to 200 ps old");
 +
 +    // Each hold begins on a height beat, after the frame's own beat 0,
 +    // and lasts past the next leading packet's beat 0. That packet and
 +    // the waiting frame's carry the stall, and no other does.
-+    for (int n = 0; n < 12; n++)
++    for (int n = 0; n < 16; n++)
 +      check_status(first_leading + n, STALL_BIT, n == 5 || n == 6 || n == 8 || n == 9,
 +                   $sformatf("packet %0d of the case", n));
    endtask
  
    // ---------------------------------------------------------------
-@@ -1468,6 +1777,7 @@
+@@ -1531,6 +1840,7 @@
          ready_held = 1'b0;
          fork
            drive_ready();
@@ -576,46 +576,15 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  
  Segment 0 of every case starts after a reset of both domains. In the
  reset cases each later segment is the traffic sent after a reset between
-@@ -54,21 +56,21 @@
- The cases are listed in the table below, with the frames that reach the
- output in order and the status bits of their leading packets.
- 
--================  ========  ====================================================================  ============================================================================================================================================================================================
--Case              Segments  Content                                                               Frames out
--================  ========  ====================================================================  ============================================================================================================================================================================================
--workload          1         Three 256 x 64 road frames with two obstacles                         256x64 (no_template), 256x64, 256x64
--stalls            1         Four 64 x 16 road frames, FOE, camera height and threshold change     64x16 (no_template), 64x16, 64x16, 64x16
--reset_pix         2         Pixel reset inside the third frame's pixel packet                     32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
--reset_pix_late    2         Pixel reset after the third frame's last pixel beat was read          32x16 (no_template), 32x16, 32x16, 32x16, 32x16
--reset_pix_queued  2         Pixel reset while a complete frame and the next one's beats wait      32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x8 (no_template, dropped), 32x8
--reset_pix_stray   4         Pixel resets after a short configuration packet and over stray beats  32x8 (no_template), 32x8 (dropped), 32x8 (no_template), 32x8, 32x8, 32x8 (no_template), 32x8 (solve_floor), 32x8 (solve_floor), 32x8 (no_template), 32x8 (dropped), 32x8 (no_template), 32x8
--reset_core        2         Core reset inside the third frame's configuration packet              32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
--malformed         1         Bad lengths and sizes, misplaced packets, then good frames            64x16 (no_template), 64x16 (no_template, dropped), 64x16 (no_template, dropped), 64x16
--small             1         32 x 8, 200 x 16 and 32 x 64 frames, size changes                     32x8 (no_template), 32x8, 200x16 (no_template), 200x16, 32x64 (no_template), 32x64
--origin            1         ROI origin moves within 63 pixels, then by 64                         64x16 (no_template), 64x16, 64x16 (solve_floor), 64x16 (no_template), 64x16
--edges             1         Scale 1.05 and 3-pixel shifts push pixels off every edge              32x16 (no_template), 32x16, 32x16, 32x16, 32x16, 32x16, 256x8 (no_template), 256x8 (update_sat)
--projective        1         Strong h31 and h32 with checkerboard corners                          32x64 (no_template), 32x64, 32x64, 32x64, 32x64 (jacobian_sat)
--flat              1         Flat grey frames, no gradient                                         32x16 (no_template), 32x16 (solve_floor), 32x16 (solve_floor)
--dropped           1         Frame dropped by a short pixel packet                                 32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
--================  ========  ====================================================================  ============================================================================================================================================================================================
-+================  ========  ===================================================================================  ============================================================================================================================================================================================
-+Case              Segments  Content                                                                              Frames out
-+================  ========  ===================================================================================  ============================================================================================================================================================================================
-+workload          1         Three 256 x 64 road frames with two obstacles                                        256x64 (no_template), 256x64, 256x64
-+stalls            1         Four 64 x 16 road frames, FOE, camera height and threshold change, six size changes  64x16 (no_template), 64x16, 64x16, 64x16, 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template)
-+reset_pix         2         Pixel reset inside the third frame's pixel packet                                    32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
-+reset_pix_late    2         Pixel reset after the third frame's last pixel beat was read                         32x16 (no_template), 32x16, 32x16, 32x16, 32x16
-+reset_pix_queued  2         Pixel reset while a complete frame and the next one's beats wait                     32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x8 (no_template, dropped), 32x8
-+reset_pix_stray   4         Pixel resets after a short configuration packet and over stray beats                 32x8 (no_template), 32x8 (dropped), 32x8 (no_template), 32x8, 32x8, 32x8 (no_template), 32x8 (solve_floor), 32x8 (solve_floor), 32x8 (no_template), 32x8 (dropped), 32x8 (no_template), 32x8
-+reset_core        2         Core reset inside the third frame's configuration packet                             32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
-+malformed         1         Bad lengths and sizes, misplaced packets, then good frames                           64x16 (no_template), 64x16 (no_template, dropped), 64x16 (no_template, dropped), 64x16
-+small             1         32 x 8, 200 x 16 and 32 x 64 frames, size changes                                    32x8 (no_template), 32x8, 200x16 (no_template), 200x16, 32x64 (no_template), 32x64
-+origin            1         ROI origin moves within 63 pixels, then by 64                                        64x16 (no_template), 64x16, 64x16 (solve_floor), 64x16 (no_template), 64x16
-+edges             1         Scale 1.05 and 3-pixel shifts push pixels off every edge                             32x16 (no_template), 32x16, 32x16, 32x16, 32x16, 32x16, 256x8 (no_template), 256x8 (update_sat)
-+projective        1         Strong h31 and h32 with checkerboard corners                                         32x64 (no_template), 32x64, 32x64, 32x64, 32x64 (jacobian_sat)
-+flat              1         Flat grey frames, no gradient                                                        32x16 (no_template), 32x16 (solve_floor), 32x16 (solve_floor)
-+dropped           1         Frame dropped by a short pixel packet                                                32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
-+================  ========  ===================================================================================  ============================================================================================================================================================================================
+@@ -68,7 +70,7 @@
+ Case              Segments  Content                                                                                             Frames out
+ ================  ========  ==================================================================================================  ====================================================================================================================================================================================================================================================================
+ workload          1         Three 256 x 64 road frames with two obstacles                                                       256x64 (no_template), 256x64, 256x64
+-stalls            1         Four 64 x 16 road frames, FOE, camera height and threshold change                                   64x16 (no_template), 64x16, 64x16, 64x16
++stalls            1         Four 64 x 16 road frames, FOE, camera height and threshold change, six size changes                 64x16 (no_template), 64x16, 64x16, 64x16, 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template)
+ reset_pix         2         Pixel reset inside the third frame's pixel packet                                                   32x16 (no_template), 32x16, 32x16 (no_template, dropped), 32x16
+ reset_pix_late    2         Pixel reset after the third frame's last pixel beat was read                                        32x16 (no_template), 32x16, 32x16, 32x16, 32x16
+ reset_pix_queued  2         Pixel reset while a complete frame and the next one's beats wait                                    32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x16 (no_template), 32x8 (no_template), 32x8 (no_template, dropped), 32x8
 diff -ruN a/tests/cases/stalls.0.in.hex b/tests/cases/stalls.0.in.hex
 --- a/tests/cases/stalls.0.in.hex
 +++ b/tests/cases/stalls.0.in.hex

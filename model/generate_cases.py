@@ -137,9 +137,10 @@ def case_reset_pix_queued():
 
 def case_reset_pix_stray():
     # Frames 0 to 5 share an origin, frames 6 to 8 lie 2,000 pixels to the
-    # right, and frames 9 to 13 return. Frame 2 is a short configuration
-    # packet and frame 11 a configuration packet cut by the reset.
-    rois = [ROI_STRAY] * 6 + [ROI_FAR] * 3 + [ROI_STRAY] * 5
+    # right, and frames 9 to 19 return. Frame 2 is a short configuration
+    # packet, frame 11 a configuration packet cut by the reset, and frames
+    # 14 and 17 send the first beat of theirs alone.
+    rois = [ROI_STRAY] * 6 + [ROI_FAR] * 3 + [ROI_STRAY] * 11
     frames = road_frames(len(rois), None, rois=rois)
 
     # Reset with the short packet's frame dropped and its pixels due
@@ -153,8 +154,14 @@ def case_reset_pix_stray():
     third = sum((frame_beats(frame) for frame in frames[8:11]), [])
     third += pixel_beats(frames[10].pixels, 5) + config_beats(frames[11].config)
 
-    fourth = frame_beats(frames[12]) + frame_beats(frames[13])
-    return [first, second, third, fourth], [("reset_pix", True), ("reset_pix", False), ("reset_pix", False)]
+    # Resets just after the first beat of a configuration packet
+    fourth = frame_beats(frames[12]) + frame_beats(frames[13]) + config_beats(frames[14].config)[:1]
+    fifth = frame_beats(frames[15]) + frame_beats(frames[16]) + config_beats(frames[17].config)[:1]
+
+    sixth = frame_beats(frames[18]) + frame_beats(frames[19])
+    segments = [first, second, third, fourth, fifth, sixth]
+    events = [("reset_pix", True), ("reset_pix", False), ("reset_pix", False), ("reset_pix", True), ("reset_pix", True)]
+    return segments, events
 
 
 def case_reset_core():
@@ -256,7 +263,7 @@ CASES = {
     "reset_pix":        (case_reset_pix, "Pixel reset inside the third frame's pixel packet"),
     "reset_pix_late":   (case_reset_pix_late, "Pixel reset after the third frame's last pixel beat was read"),
     "reset_pix_queued": (case_reset_pix_queued, "Pixel reset while a complete frame and the next one's beats wait"),
-    "reset_pix_stray":  (case_reset_pix_stray, "Pixel resets after a short configuration packet and over stray beats"),
+    "reset_pix_stray":  (case_reset_pix_stray, "Pixel resets after a short configuration packet, over stray beats and after one configuration beat"),
     "reset_core":       (case_reset_core, "Core reset inside the third frame's configuration packet"),
     "malformed":        (case_malformed, "Bad lengths and sizes, misplaced packets, then good frames"),
     "small":            (case_small, "32 x 8, 200 x 16 and 32 x 64 frames, size changes"),
@@ -352,7 +359,7 @@ pixel reset comes while the fifth frame waits complete for its processing
 and the sixth frame's first beats wait in the input FIFO, so the sixth
 frame is dropped.
 
-``reset_pix_stray`` has four segments of 32 x 8 frames with a pixel reset
+``reset_pix_stray`` has six segments of 32 x 8 frames with a pixel reset
 between each two. Segment 0 ends with a configuration packet of 11 beats,
 which is dropped while the frame before it is solved. The first reset
 comes after that frame's heights, with no frame in flight, and sets no
@@ -360,7 +367,17 @@ status bit. Segments 1 and 2 end with stray pixel beats that wait unread
 in the input FIFO behind a complete frame, while the output is stalled.
 The second reset drops nothing, so the next frame keeps its template. At
 the third reset the configuration packet of a further frame waits behind
-the stray beats, and that frame is dropped. The source sends no beat of
+the stray beats, and that frame is dropped.
+
+Segments 3 and 4 each end with two complete frames, the second solved
+against the first, and the first beat of a further configuration packet.
+The fourth and fifth resets fall less than one clk_core period after the
+clk_pix edge that accepts that beat, 300 to 850 ps after it at the fourth
+and 100 to 200 ps at the fifth, so the beat reaches the core domain only
+after the fall. Its frame is in flight and is dropped. The drop is decided
+while the frame ahead of it is still being solved, so that frame's leading
+packet is the first one after the reset and carries ``dropped``, and the
+first frame after the reset has no template. The source sends no beat of
 an interrupted packet after these resets.
 
 The model gives the ``dropped`` bit to the leading packet of a frame with

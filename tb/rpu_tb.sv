@@ -859,8 +859,10 @@ module rpu_tb;
   endtask
 
   // Pixel reset alone, with the output stream carrying on. Without
-  // rest_sent the source drops the rest of an interrupted packet.
-  task automatic reset_pix_alone(int width, ref input_beat_t next_stimulus[$], input bit rest_sent = 1'b1);
+  // rest_sent the source drops the rest of an interrupted packet. The
+  // last 'held_back' beats are left for the caller to present.
+  task automatic reset_pix_alone(int width, ref input_beat_t next_stimulus[$], input bit rest_sent = 1'b1,
+                                 input int held_back = 0);
     real assert_time;
     real release_time;
     rst_pix_n = 1'b0;
@@ -874,7 +876,7 @@ module rpu_tb;
       follow_on(next_stimulus);
     else
       stimulus = next_stimulus;
-    start_driver(0, stimulus.size() - 1);
+    start_driver(0, stimulus.size() - 1 - held_back);
     while ($realtime < assert_time + real'(width) * PIX_PERIOD)
       @(posedge clk_pix);
     wait_phase(0.0, PIX_PERIOD);
@@ -1320,12 +1322,47 @@ module rpu_tb;
                      leading_status[packet][bit_index], value));
   endfunction
 
+  // Presents the last beat of the stimulus, the first beat of a
+  // configuration packet, and lowers rst_pix_n 'low' to 'high' ns after
+  // the clk_pix edge that accepts it. Leading packet 'packet' belongs to
+  // the frame ahead, which is being solved and must not have left.
+  task automatic reset_after_config_beat(int packet, real low, real high, ref input_beat_t next_stimulus[$],
+                                         input int held_back);
+    longint accept_cycle;
+    wait_driver(1);
+
+    // The wait lets the ingest read the frame's last pixel beat, which
+    // might otherwise still wait in a full FIFO when the reset comes.
+    repeat (INPUT_DEPTH)
+      @(posedge clk_pix);
+    #(DRIVE_DELAY);
+    s_axis_tvalid = 1'b1;
+    {s_axis_tuser, s_axis_tlast, s_axis_tdata} = stimulus[stimulus.size() - 1];
+    do
+      @(posedge clk_pix);
+    while (!(s_axis_tready && rst_pix_n && rst_core_n));
+    accept_cycle = core_cycle;
+    drive_index = stimulus.size();
+    #(DRIVE_DELAY);
+    s_axis_tvalid = 1'b0;
+
+    // Fall before the beat can have crossed
+    wait_until(pix_edge_time + random_ns(low, high));
+    $display("%0.3f ns rst_pix_n falls %0.3f ns and %0d clk_core edges after the edge that accepted a configuration beat",
+             $realtime, $realtime - pix_edge_time, core_cycle - accept_cycle);
+    if (leading_packets != packet)
+      fail($sformatf("reset_pix_stray: %0d leading packets before the reset after a configuration beat, not %0d",
+                     leading_packets, packet));
+    reset_pix_alone(int'(random_range(4, 5)), next_stimulus, 1'b0, held_back);
+  endtask
+
   // Segment 0 ends with a short configuration packet, which is dropped
   // during the solve of the frame before, and the reset follows that
   // frame's heights with the ingest discarding up to the next
   // configuration. Segments 1 and 2 end with stray pixel beats that wait
   // unread behind a complete frame, and segment 2 with a configuration
-  // packet behind them.
+  // packet behind them. Segments 3 and 4 end with the first beat of a
+  // configuration packet, which is in the FIFO's crossing at the reset.
   task automatic run_reset_pix_stray();
     input_beat_t  first_in   [$];
     output_beat_t first_out  [$];
@@ -1335,6 +1372,10 @@ module rpu_tb;
     output_beat_t third_out  [$];
     input_beat_t  fourth_in  [$];
     output_beat_t fourth_out [$];
+    input_beat_t  fifth_in   [$];
+    output_beat_t fifth_out  [$];
+    input_beat_t  sixth_in   [$];
+    output_beat_t sixth_out  [$];
     packet_t      pixel_packets [$];
     int           first_leading;
     int           stray_first;
@@ -1347,10 +1388,15 @@ module rpu_tb;
     load_output("reset_pix_stray", 2, third_out);
     load_input("reset_pix_stray", 3, fourth_in);
     load_output("reset_pix_stray", 3, fourth_out);
+    load_input("reset_pix_stray", 4, fifth_in);
+    load_output("reset_pix_stray", 4, fifth_out);
+    load_input("reset_pix_stray", 5, sixth_in);
+    load_output("reset_pix_stray", 5, sixth_out);
     if (error_count > 0)
       finish_run();
     if (count_leading_packets(first_out) != 2 || count_leading_packets(second_out) != 5
-        || count_leading_packets(third_out) != 3 || count_leading_packets(fourth_out) != 2) begin
+        || count_leading_packets(third_out) != 3 || count_leading_packets(fourth_out) != 2
+        || count_leading_packets(fifth_out) != 2 || count_leading_packets(sixth_out) != 2) begin
       fail("reset_pix_stray: case files do not hold the expected frames");
       finish_run();
     end
@@ -1362,11 +1408,15 @@ module rpu_tb;
     set_idle_limit(largest_roi(second_in));
     set_idle_limit(largest_roi(third_in));
     set_idle_limit(largest_roi(fourth_in));
+    set_idle_limit(largest_roi(fifth_in));
+    set_idle_limit(largest_roi(sixth_in));
 
     reset_both(first_out, "reset_pix_stray.0.out", first_in, 0);
     append_expected(0, "reset_pix_stray.1.out", second_out);
     append_expected(0, "reset_pix_stray.2.out", third_out);
     append_expected(0, "reset_pix_stray.3.out", fourth_out);
+    append_expected(0, "reset_pix_stray.4.out", fifth_out);
+    append_expected(0, "reset_pix_stray.5.out", sixth_out);
     first_leading = leading_packets;
 
     // The frames before the stray beats wait for their processing
@@ -1396,7 +1446,12 @@ module rpu_tb;
     // A configuration packet waiting behind stray beats
     wait_stray_stall(behind_first, "reset_pix_stray segment 2");
     wait_phase(0.0, PIX_PERIOD);
-    reset_pix_alone(int'(random_range(4, 6)), fourth_in, 1'b0);
+    reset_pix_alone(int'(random_range(4, 6)), fourth_in, 1'b0, 1);
+
+    // A configuration beat accepted just before the fall, within one
+    // clk_core period of either grade and then close to the edge
+    reset_after_config_beat(first_leading + 11, 0.3, 0.85, fifth_in, 1);
+    reset_after_config_beat(first_leading + 13, 0.1, 0.2, sixth_in, 0);
     wait_for_completion("reset_pix_stray");
 
     // Status at the port
@@ -1410,6 +1465,14 @@ module rpu_tb;
     check_status(first_leading + 10, 1, 1'b0, "the first frame after the reset over a configuration");
     check_status(first_leading + 10, 0, 1'b1, "the first frame after the reset over a configuration");
     check_status(first_leading + 11, 0, 1'b0, "the second frame after the reset over a configuration");
+    check_status(first_leading + 11, 1, 1'b1, "the frame solved as the reset met a crossing configuration beat");
+    check_status(first_leading + 12, 1, 1'b0, "the first frame after the reset over a crossing beat");
+    check_status(first_leading + 12, 0, 1'b1, "the first frame after the reset over a crossing beat");
+    check_status(first_leading + 13, 0, 1'b0, "the second frame after the reset over a crossing beat");
+    check_status(first_leading + 13, 1, 1'b1, "the frame solved as the reset met a beat 100 to 200 ps old");
+    check_status(first_leading + 14, 1, 1'b0, "the first frame after the reset over a beat 100 to 200 ps old");
+    check_status(first_leading + 14, 0, 1'b1, "the first frame after the reset over a beat 100 to 200 ps old");
+    check_status(first_leading + 15, 0, 1'b0, "the second frame after the reset over a beat 100 to 200 ps old");
   endtask
 
   // ---------------------------------------------------------------
