@@ -279,3 +279,59 @@ F5    medium    The power check uses the bench's workload at the    ``make power
                 or idling, frames back to back, so shift and idle   final layout, from the project's own simulation and       and ``make power-modes-negative``
                 power can't come from it                            timer script
 ====  ========  ==================================================  ========================================================  ==================================================
+
+9 Pixel reset findings
+======================
+
+The pixel reset's path into the core domain and the rule for the frame
+that it drops were reviewed in the same way after two faults were shown
+in released RTL (D1 and D2). The review of the first fix found D3 to D6,
+and the fix below closes all but D6, which is kept as the rule. A second
+review of that fix found D7 to D9, all in the documents. The runs
+named in the last column are recorded in ``runs/r70_pixel_reset.rst``.
+
+====  ========  ==================================================  ========================================================  ==================================================
+No.   Severity  Failing case                                        Fix                                                       Covered by
+====  ========  ==================================================  ========================================================  ==================================================
+D1    high      ``rst_pix_n`` falls between the deadlines of the    The copy feeds a two-flop synchronizer of clk_core        ``make check-pixel-reset`` on the synthesis in CI
+                ingest's ``state`` path and of ``frame_dropped``'s  (``u_pix_reset_sync``), and the ingest and the read side  and on every final netlist in ``make signoff``
+                and ``prev_valid``'s at one clk_core edge. The      take the reset only from its output                       (697 violations on the released RTL, one register
+                reset copy's asynchronous edge reaches them as                                                                in front on the fixed RTL), and its negative case
+                data, so frame N is lost with no ``dropped`` bit
+                and frame N+1 is solved against the frame before N
+D2    medium    A pixel reset with no frame in flight sets          A frame is in flight only when begun (CONFIG to           ``reset_pix_queued``, case ``reset_pix_stray``,
+                ``dropped``, after a configuration packet whose     SKIP_DROP, not SKIP_PIXELS) or when a beat with           its first and second resets (fail on the released
+                drop was already reported, and with a complete      ``s_axis_tuser`` high waits unread, also behind stray     RTL), and its third for a configuration behind
+                frame and 16 stray pixel beats waiting, where the   pixel beats                                               stray beats
+                next frame also loses its template
+D3    medium    A single register behind the copy samples the       As D1, two flops, which is safe once the write pointer    The synchronizer in every final netlist, whose
+                copy's asynchronous assertion and drives the        no longer jumps on a pixel reset (D4)                     first flop the check of D1 lists as the register
+                ingest, the read side and B0's gate enables in the                                                            in front
+                next cycle
+D4    medium    A frame's first configuration beat accepted up to   A pixel reset leaves the write pointer, the read pointer  ``reset_pix_queued``, case ``reset_pix_stray``,
+                1.9 ns before ``rst_pix_n`` falls has not crossed   follows the synchronized write pointer while the reset    its fourth and fifth resets (fail on the first
+                when the read side empties, so the frame is lost    lasts, and every beat with ``s_axis_tuser`` high that     fix), and the second review's sweep of the fall's
+                with no ``dropped`` bit and the next frame keeps a  crosses during it counts                                  time (1,122 runs, none failing, 409 on the first
+                template                                                                                                      fix)
+D5    low       A malformed configuration packet whose last beat    ``config_waiting`` reads the window after the cycle's     The second review's sweep of the case (2,108 runs,
+                is read in the reset's first cycle is reported      read, with no register, and one pixel reset reports one   none failing, 29 on the first fix). No simulation
+                twice, once by the packet and once by the reset     drop                                                      fails without the one-drop guard, which matters
+                                                                                                                              only when the write pointer's synchronizer takes a
+                                                                                                                              third edge
+D6    low       A beat with ``s_axis_tuser`` high inside a stray    None. The frame counts as in flight and is reported,      Interface specification 4.1, which states the rule
+                pixel packet counts as a frame at a pixel reset     which leaves the next frame without a template, the safe
+                                                                    outcome
+D7    low       Interface 4.1 gives exact edge counts after the     Interface 4.1 states that each count is one edge longer   The second review's sweep of reset widths and
+                fall and the release, but each starts at a          in that case                                              release phases (10 of 7,725 runs with a release on
+                synchronizer, and a reset edge inside its setup                                                               a clock edge)
+                window moves the count by one edge
+D8    low       The read pointer's step to the write pointer        None in the RTL. The pixel side reads that pointer only   The second review's sweep with a full FIFO (14,434
+                during a pixel reset changes up to five Gray bits   for ``s_axis_tready``, which the synchronized pixel       runs, ``s_axis_tready`` on time at the stated
+                in one edge, against the one-bit rule of the        reset holds low past the jump's crossing. Specification   minimum width)
+                pointer crossing                                    section 5 states this and its condition, the 4-cycle
+                                                                    minimum of ``rst_pix_n``
+D9    low       Integration notes 4.2 drop any frame with a beat    The notes give the exception and the rule for a beat      ``reset_pix_stray``'s first reset, which checks
+                read or waiting, which also covers a frame whose    with ``s_axis_tuser`` high inside a stray packet          ``dropped`` = 0 in that case
+                drop was already reported
+====  ========  ==================================================  ========================================================  ==================================================
+

@@ -202,8 +202,10 @@ Reset           Outcome
 ``rst_pix_n``   ``s_axis_tready`` falls at once and the input FIFO is emptied.
                 A frame of which a beat has been read or waits in the input
                 FIFO, and whose last pixel beat the core has not yet read, is
-                dropped and reported in the next leading packet. Frames that
-                the core has read are processed and sent unchanged.
+                dropped and reported in the next leading packet, unless its
+                drop was already reported. A beat with ``s_axis_tuser`` high
+                counts as a frame's, also inside a stray pixel packet. Frames
+                that the core has read are processed and sent unchanged.
 ``rst_core_n``  ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. All
                 processing, the frame roles and the status are cleared, and
                 the input FIFO is emptied. After the release the output stays

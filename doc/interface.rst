@@ -282,7 +282,9 @@ that the ingest has not read was accepted before the fall, also behind
 stray pixel beats. Stray pixel beats (``s_axis_tuser`` low) are not a
 frame, and a frame whose drop is already decided, with its pixel packet
 being discarded, is not dropped again. A pixel reset reports at most one
-drop. The table below gives the outcome of a pixel reset alone.
+drop. Each edge count in this section starts at a synchronizer, so it is
+one edge longer when the reset's edge meets that synchronizer within its
+setup time. The table below gives the outcome of a pixel reset alone.
 
 ==================================  ================================================================
 When                                Outcome

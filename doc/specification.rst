@@ -412,7 +412,11 @@ read pointer follows the synchronized write pointer, so every beat
 accepted before the reset is discarded as it crosses, and the ingest
 sees each such beat with ``s_axis_tuser`` high (``config_waiting``) and
 counts its frame as in flight. The ingest reports at most one drop for
-each pixel reset.
+each pixel reset. The read pointer's step to the write pointer changes
+several of its Gray bits at once. The pixel side reads that pointer only
+for ``s_axis_tready``, which the synchronized pixel reset holds low, and
+the jump has crossed well before the release because ``rst_pix_n`` is
+held for at least 4 clk_pix cycles.
 
 The functional crossings are the FIFO pointers (Gray code, two-flop
 ``rpu_sync``), the FIFO words (read only behind the synchronized write
