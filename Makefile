@@ -218,14 +218,18 @@ $(B0_SRC)/design.json: $(ECO_SRC)/design.json $(call stamp_at,$(dir $(B0_SRC))b0
 
 $(addprefix $(B0_SRC)/,$(RTL_FILES_BASE)): $(B0_SRC)/design.json
 
+# The detailed route can leave a clock-trunk jog below M5 at a grid via
+# stack, so every design takes B0's route stage, which routes each jog
+# again and fails if one stays.
+ROUTE_SCRIPT       := flow/b0/route.tcl
+ROUTE_EXTRA        := flow/b0/trunk_jogs.tcl
+
 # B0's clock-tree stage builds each SRAM's own gate into the tree,
 # orders the scan chains by clock branch, and fails if a macro is
 # clocked past its gate. The gates come with the first patch.
 ifneq ($(IS_B0_GRADE),)
 CTS_SCRIPT         := flow/b0/cts.tcl
 CTS_EXTRA          := flow/b0/macro_gates.tcl flow/b0/branches.tcl flow/b0/restitch.tcl
-ROUTE_SCRIPT       := flow/b0/route.tcl
-ROUTE_EXTRA        := flow/b0/trunk_jogs.tcl
 ECO_SCRIPT         := flow/b0/eco.tcl
 ECO_EXTRA_FILES    := flow/b0/trunk.tcl flow/b0/trunk_jogs.tcl
 
