@@ -14,12 +14,12 @@ Licancabur-RPU integration notes
 (``VDD``, ``VSS``). It owns M1 to M7 over its area except every fifth M6
 and M7 track, which is left open for the SoC's own routing. M8 and M9
 carry the block's supply straps, which are also its supply pins. The
-block is signed off, in release 1.3 (commit ebccd06, runs R34 and R35),
+block is signed off in release 1.7 (commit 15f0590, runs R74 and R75),
 and the README gives its status. It comes in two grades of the same RTL,
 outline and pins: ``rpu`` with ``clk_core`` at 943 ps and ``rpu-1150``
 at 870 ps. The two share one LEF abstract, release 1.1's (``make
-abstract-compare`` found each equal to it byte for byte, runs R32 and
-R33), and differ in their timing views, netlist, parasitics and SDC.
+abstract-compare`` found each equal to it byte for byte on the layouts
+of runs R72 to R77), and differ in their timing views, netlist, parasitics and SDC.
 Both hold spare cells for metal-only changes (section 7).
 
 ``make views`` writes the hand-off views of the grade that ``GRADE``
@@ -126,17 +126,17 @@ its power view is an estimate. The block is flat and is the only level of
 its hierarchy, so it holds the whole 2% on each rail, measured from its
 own M9 straps. The SoC's drop up to those straps is outside this budget.
 
-The table below gives the figures of the record runs of release 1.3
-(R32 and R33).
+The table below gives the figures of the record runs of release 1.7
+(R74 and R75).
 Sign-off computes the power at the typical corner, and the percentage is
 of its 0.7 V supply.
 
 ==============================  =================  =====  =================  =====
 Figure                          rpu                Run    rpu-1150           Run
 ==============================  =================  =====  =================  =====
-Workload power                  73.5 mW            R32    76.9 mW            R33
-IR drop, VDD                    7.07 mV (1.01%)    R32    8.11 mV (1.16%)    R33
-IR drop, VSS                    8.12 mV (1.16%)    R32    8.44 mV (1.21%)    R33
+Workload power                  73.0 mW            R74    77.4 mW            R75
+IR drop, VDD                    6.41 mV (0.92%)    R74    7.93 mV (1.13%)    R75
+IR drop, VSS                    8.11 mV (1.16%)    R74    8.44 mV (1.21%)    R75
 ==============================  =================  =====  =================  =====
 
 4 Clocks and resets
@@ -425,10 +425,10 @@ drop at that power.
 ==============================  ==============  ==============
 Figure                          ``rpu-eco1``    ``rpu-b0``
 ==============================  ==============  ==============
-Workload power, TT              73.5 mW (R42)   45.2 mW (R51)
+Workload power, TT              73.8 mW (R76)   45.2 mW (R72)
 SRAM estimate in that figure    24.0 mW         24.0 mW
-IR drop, VDD                    7.07 mV, 1.01%  4.93 mV, 0.70%
-IR drop, VSS                    8.12 mV, 1.16%  4.83 mV, 0.69%
+IR drop, VDD                    8.75 mV, 1.25%  4.28 mV, 0.61%
+IR drop, VSS                    8.12 mV, 1.16%  5.61 mV, 0.80%
 ==============================  ==============  ==============
 
 The SRAM estimate is the specification's fixed 3 mW a macro, which the
@@ -446,9 +446,9 @@ and M9 supply pins and a LEF abstract byte-equal to release 1.1's
 (``make abstract-compare``). The port budgets of section 5 are those of
 ``rpu-1150``, the resets, test procedure and spare rules apply unchanged,
 and ``doc/spares_rpu-b0-1150.rst`` lists its spares. Its function is
-``rpu-eco1``'s in every cycle. Its workload power at TT is 47.20 mW
-against the goal of at most 50.0 mW (R63), 29.72 mW below
-``rpu-1150-eco1``'s 76.92 mW (R56).
+``rpu-eco1``'s in every cycle. Its workload power at TT is 47.14 mW
+against the goal of at most 50.0 mW (R73), 30.55 mW below
+``rpu-1150-eco1``'s 77.69 mW (R77).
 
 10 Power by mode
 ================
@@ -469,23 +469,23 @@ which dominates both; the second figure of each estimate leaves it out.
 ==================  ========  ======  ===================  =================  =====================
 Design              clk_core  Layout  Workload (sign-off)  Idle (estimate)    Scan shift (estimate)
 ==================  ========  ======  ===================  =================  =====================
-``rpu-eco1``        943 ps    R55     73.47 mW             58.88 mW (34.88)   35.22 mW (11.22)
-``rpu-1150-eco1``   870 ps    R56     76.92 mW             61.29 mW (37.29)   35.13 mW (11.13)
-``rpu-b0``          943 ps    R64     45.51 mW             27.88 mW (3.88)    35.56 mW (11.56)
-``rpu-b0-1150``     870 ps    R65     47.20 mW             28.05 mW (4.05)    35.64 mW (11.64)
+``rpu-eco1``        943 ps    R76     73.82 mW             58.79 mW (34.79)   35.27 mW (11.27)
+``rpu-1150-eco1``   870 ps    R77     77.69 mW             61.76 mW (37.76)   35.29 mW (11.29)
+``rpu-b0``          943 ps    R72     45.19 mW             27.82 mW (3.82)    35.46 mW (11.46)
+``rpu-b0-1150``     870 ps    R73     47.14 mW             28.10 mW (4.10)    35.60 mW (11.60)
 ==================  ========  ======  ===================  =================  =====================
 
 Each row's figures come from the final layout of the run named; the
-workload figure is that run's sign-off power. The idle and shift figures are from ``make power-modes`` on the
-same DEF (SHA-256 prefixes 369d7db5, 72d485a5, 59faf245 and 94e34980)
-at 2 threads: ``rpu-b0``'s in the clone of release 1.6, the others on
-the same DEFs rebuilt from commit f7a4d1c, whose flow and power scripts
-equal release 1.6's. In A1 the SRAMs are clocked in every cycle, so at
-idle their Liberty power (23.85 mW in ``rpu-eco1``, 25.77 mW in
-``rpu-1150-eco1``) stays near the workload's, while B0 stops their clocks
-(1.03 mW). In the shift mode every clock gate is open through its test
-enable, so both steppings draw about the same power there, set by the
-scan data and not by the grade, since both clocks run at 100 MHz.
+workload figure is that run's sign-off power. The idle and shift figures
+are from ``make power-modes`` at 2 threads on the same DEFs (SHA-256
+prefixes b1fbdecf, 14b29ed3, 6fddf51c and a85752f4), with the scripts of
+commit a581c62 (runs/r72_power_modes.txt). In A1 the SRAMs are clocked
+in every cycle, so at idle their Liberty power (23.85 mW in
+``rpu-eco1``, 25.77 mW in ``rpu-1150-eco1``) stays near the workload's,
+while B0 stops their clocks (1.03 mW). In the shift mode every clock gate
+is open through its test enable, so both steppings draw about the same
+power there, set by the scan data and not by the grade, since both
+clocks run at 100 MHz.
 
 The estimates leave out glitch power, since the activity comes from a
 simulation without cell delays, and the shift estimate has no capture

@@ -89,6 +89,14 @@ R66   r64_release                  sign-off    +13.8 s   0       +7.9 s      3  
 R67   r64_release (f)              sign-off    +22.3 s   0       +6.9 s      8         0      23,756 um2
 R68   r64_release (k)              sign-off    +13.8 s   0       +7.9 s      (j)       0      23,700 um2
 R69   r64_release (f, k)           sign-off    +22.3 s   0       +6.9 s      (j)       0      23,756 um2
+R70   r70_pixel_reset (p)          timing      +24.6 s   0       +5.5 s      --        --     --
+R71   r70_pixel_reset (p)          timing      +17.0 s   0       +5.9 s      --        --     --
+R72   r70_pixel_reset (n, p)       sign-off    +30.1 s   0       +7.0 s      0         0      23,517 um2
+R73   r70_pixel_reset (o, p)       sign-off    +18.4 s   0       +6.6 s      4         0      23,872 um2
+R74   r70_pixel_reset (p)          sign-off    +14.7 s   0       +7.8 s      5         0      23,456 um2
+R75   r70_pixel_reset (f, p)       sign-off    +17.0 s   0       +6.5 s      5         0      23,601 um2
+R76   r70_pixel_reset (p, q)       sign-off    +27.1 s   0       +6.0 s      2         0      23,535 um2
+R77   r70_pixel_reset (f, p, q)    sign-off    +31.4 s   0       +5.9 s      4         0      23,755 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
@@ -123,4 +131,13 @@ the gate-level benches and equivalence (runs/r57_b0_1150.rst), and R62 is
 the record run of its layout with B0's new clock-tree stage. (o)
 ``rpu-b0-1150``, B0 at 870 ps. R57 is its first layout, with release
 1.5's B0 stages, whose slacks, power and paths were taken but whose
-sign-off was not recorded; R58 is its record run and R63 repeats it.
+sign-off was not recorded; R58 is its record run and R63 repeats it. (p) The
+pixel-reset mend (runs/r70_pixel_reset.rst). R70 and R71 are the layouts
+of its first and second fixes, on which the sign-off command ran its
+structure, crossing and timing checks alone, on ``rpu`` and ``rpu-b0``
+and on ``rpu-b0-1150``, ``rpu-1150`` and ``rpu-1150-eco1``; their figures
+are the least of those designs'. R72 to R77 are the record runs of the
+six designs, R72 in the working tree and the others in a fresh clone,
+with the overflow of the route stage's global route after repair. (q)
+``rpu-eco1`` and ``rpu-1150-eco1`` laid out afresh from their patched
+copy.
