@@ -4,7 +4,7 @@
    -------------------------------------------------------------------
 
 =====================================================
-R70 to R77: the pixel-reset mend and six new layouts
+R70 to R78: the pixel-reset mend and six new layouts
 =====================================================
 
 1 Cause
@@ -155,7 +155,10 @@ routed them again. The sign-off command refused ``--record`` together
 with ``--release`` (``SIGNOFF ERROR: CI and releases compare figures
 with the record; write it in a run of your own``), so these runs apply
 the normal bars and write the record, and their record check is not
-applicable. The verdicts and main figures are given in the table below.
+applicable. R78 signed off ``rpu-b0`` again in the clone at 15f0590:
+SIGNOFF PASS with 29 checks and every own check, a final DEF equal to
+R72's (SHA-256 prefix 6fddf51c) and recorded figures equal to R72's row
+for row. The verdicts and main figures are given in the table below.
 Skew is the own targets check's, at SS with the SRAM clock pins; port
 skew, power and IR drop are the sign-off command's.
 
