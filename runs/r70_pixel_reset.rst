@@ -231,6 +231,7 @@ empty HOME, 4 threads) passed 13 of 13 steps in 22.3 minutes, beside
 R74.
 
 Not run on the new layouts: the SDC read-back, the trial chip, the SRAM
-paths, the power by group and the proofs of B0's changed modules. A run
-with the release bars, which would compare these figures with the new
-record, was not made.
+paths and the proofs of B0's changed modules. ``make power-groups`` split
+the power of R72 and R73 by unit and kind beside R76 and R77
+(runs/r72_power_groups.txt). A run with the release bars, which would
+compare these figures with the new record, was not made.
