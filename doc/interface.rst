@@ -293,7 +293,7 @@ When                                Outcome
 First two clk_core edges            The core can still read one beat on each
 While low                           From the third clk_core edge after the fall the ingest reads nothing, and the read side discards every beat accepted before the fall
 A frame in flight                   The frame is dropped, the ``dropped`` bit is set, and the next complete frame has no template
-No frame in flight                  Nothing is dropped, no status bit is set, and the next complete frame is solved against the last complete frame
+No frame in flight                  Nothing is dropped, no status bit is set, and the next complete frame takes its template as if no reset had come
 Last beat read by the second edge   The frame's processing and output continue unchanged, and ``output_stall`` is kept
 ``rst_pix_n`` rises                 ``s_axis_tready`` rises on the third rising clk_pix edge after the release, and the ingest reads again from the fifth clk_core edge after the release
 First beat after release            Accepted on the first edge at which ``s_axis_tready`` is high, and parsed by rule 2.4
