@@ -4,7 +4,7 @@
    -------------------------------------------------------------------
 
 =====================================================
-R70 to R78: the pixel-reset mend and six new layouts
+R70 to R79: the pixel-reset mend and six new layouts
 =====================================================
 
 1 Cause
@@ -158,7 +158,12 @@ the normal bars and write the record, and their record check is not
 applicable. R78 signed off ``rpu-b0`` again in the clone at 15f0590:
 SIGNOFF PASS with 29 checks and every own check, a final DEF equal to
 R72's (SHA-256 prefix 6fddf51c) and recorded figures equal to R72's row
-for row. The verdicts and main figures are given in the table below.
+for row. R79 then ran ``make signoff SIGNOFF_FLAGS=--release
+GRADE=rpu-b0`` in the clone at 5d26b88, which adds records and documents
+to 15f0590: SIGNOFF PASS with 30 checks, the record check among them (19
+of 19 figures within 2% of R72's record), and every own check passed. No
+other design had a run with the release bars. The verdicts and main
+figures are given in the table below.
 Skew is the own targets check's, at SS with the SRAM clock pins; port
 skew, power and IR drop are the sign-off command's.
 
@@ -233,5 +238,5 @@ R74.
 Not run on the new layouts: the SDC read-back, the trial chip, the SRAM
 paths and the proofs of B0's changed modules. ``make power-groups`` split
 the power of R72 and R73 by unit and kind beside R76 and R77
-(runs/r72_power_groups.txt). A run with the release bars, which would
-compare these figures with the new record, was not made.
+(runs/r72_power_groups.txt). Only ``rpu-b0`` had a run with the release
+bars (R79).

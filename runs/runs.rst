@@ -98,6 +98,7 @@ R75   r70_pixel_reset (f, p)       sign-off    +17.0 s   0       +6.5 s      5  
 R76   r70_pixel_reset (p, q)       sign-off    +27.1 s   0       +6.0 s      2         0      23,535 um2
 R77   r70_pixel_reset (f, p, q)    sign-off    +31.4 s   0       +5.9 s      4         0      23,755 um2
 R78   r70_pixel_reset (n, p)       sign-off    +30.1 s   0       +7.0 s      0         0      23,517 um2
+R79   r70_pixel_reset (n, p)       sign-off    +30.1 s   0       +7.0 s      0         0      23,517 um2
 ====  ===========================  ==========  ========  ======  ==========  ========  =====  ===========
 
 (c) stopped. From R08 on the overflow is counted at the derived layer
@@ -139,7 +140,8 @@ structure, crossing and timing checks alone, on ``rpu`` and ``rpu-b0``
 and on ``rpu-b0-1150``, ``rpu-1150`` and ``rpu-1150-eco1``; their figures
 are the least of those designs'. R72 to R77 are the record runs of the
 six designs, R72 in the working tree and the others in a fresh clone,
-and R78 repeats R72 in the clone at 15f0590,
+and R78 repeats R72 in the clone at 15f0590 and R79 with the release
+bars,
 with the overflow of the route stage's global route after repair. (q)
 ``rpu-eco1`` and ``rpu-1150-eco1`` laid out afresh from their patched
 copy.
